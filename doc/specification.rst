@@ -1,0 +1,400 @@
+=====================================
+hdrr: HDR reconstructor specification
+=====================================
+
+The HDR reconstructor takes SDR 4:4:4 Y'CbCr from the decoder, one pixel per
+clock, and returns linear-light RGB, 16 bits a component, on three transmit
+lanes. It follows the HDR reconstruction process of ETSI TS 103 433-1
+(SL-HDR1), clause 7, in fixed point. Per-frame variables arrive over
+AHB-Lite. From them a table synthesis engine builds the luma inverse-mapping
+table and the chroma-correction table into the idle half of a double buffer
+while the pixel path reads the other half.
+
+The block is one flat level, ``hdrr``, in ASAP7 at a 1,188 MHz pixel clock.
+Ports, registers and the order of competing requests are specified in
+:doc:`interface`. This document gives the function of every unit, the
+arithmetic, the schedules and the physical plan.
+
+Notation
+========
+
+All arithmetic is on integers. ``a >> n`` is an arithmetic shift right, which
+rounds toward minus infinity. ``clamp(x, lo, hi)`` limits ``x`` to the closed
+range. ``u16(x)`` is ``clamp(x, 0, 65535)``. A format Qm.n has n fraction
+bits, so Q0.16 value 32768 means 0.5 and Q2.14 value 16384 means 1.0.
+``F`` is the parameter ``FRAC_W``, the fraction width of the reconstruction
+(14 planned, 12 to 16 allowed). ``One`` is ``2^F``.
+
+The divider used by the table synthesis engine is one function::
+
+    DIV(n, d) = 65535                   if d == 0
+              = min(65535, n // d)      otherwise
+
+with ``n`` below ``2^32`` and ``d`` below ``2^17``, both non-negative.
+Each use states how its operands are scaled.
+
+Pixel path
+==========
+
+Every clk_pix cycle the elastic buffer delivers one 33-bit word, blanking
+included, and the word leaves on the transmit lanes exactly 30 cycles after
+its read address was presented. The pipeline never stalls. Cycle 0 is the
+cycle in which the read address is presented to the elastic buffer. The
+requirement is at most 36 cycles, so six cycles are spare for timing fixes.
+
+=========  ===============  ================================================
+cycles     unit             work
+=========  ===============  ================================================
+1-2        elastic buffer   register-file read, word registered
+3-5        luma path        U, V, injection term, Y'post
+6-7        luma, chroma     both tables read at Y'post, entry and bank select
+8-9        chroma path      U and V scaled by the chroma-correction value
+10-14      reconstruction   T
+15-21      reconstruction   S0 and the scaled U, V (both branches, one kept)
+22-24      reconstruction   3x3 matrix
+25-26      reconstruction   squaring
+27-29      reconstruction   luma scaling, rounding, clamping
+30         transmit         output registers at the pins
+=========  ===============  ================================================
+
+A cycle number in this table is the cycle in which a value is held in the
+register that ends the step. The word fields are ``Y' = word[9:0]``,
+``Cb = word[19:10]``, ``Cr = word[29:20]``, ``DE = word[30]``,
+``HSYNC = word[31]`` and ``VSYNC = word[32]``. DE, HSYNC and VSYNC travel down
+a delay line beside the data and leave with it.
+
+Luma path
+---------
+
+The chroma components are centred first, and the same U and V feed the chroma
+scaling::
+
+    U = Cb - 512                       (signed, -512 to 511)
+    V = Cr - 512
+    s = (a * U + b * V) >> 14          (a, b: INJ_A, INJ_B, signed Q2.14 read as 16-bit two's complement)
+    Y'post = clamp(Y' + max(0, s), 0, 1023)
+
+For example Y' = 500, Cb = 400, Cr = 420 and a = b = 0.125 (2048) give
+U = -112, V = -92 and s = -26, so Y'post stays 500.
+
+Tables
+------
+
+Each table holds 1,024 entries of 16 bits in a 256x64 macro, four entries a
+word. Entry ``j`` lies in word ``j >> 2`` at bits ``16*(j & 3) + 15`` down to
+``16*(j & 3)``. Both tables are read at index Y'post in the same cycles. The
+luma table gives ``L`` (Q0.16, linear light normalized to the peak) and the
+chroma table gives ``beta`` (Q4.12).
+
+Each table has two banks, A and B. The active bank is read by the pixel path
+and the idle bank belongs to the table synthesis engine. ``bank_sel`` names
+the active bank (0 for A) and changes only at a set swap.
+
+Chroma path
+-----------
+
+::
+
+    U' = clamp((U * beta) >> (22 - F), -2^(F+1), 2^(F+1) - 1)
+    V' = clamp((V * beta) >> (22 - F), -2^(F+1), 2^(F+1) - 1)
+
+U' and V' are signed with F fraction bits and F + 2 bits in all, so they stay
+below 2 in magnitude.
+
+Reconstruction
+--------------
+
+The coefficients k0, k1 and k2 (K0 to K2) are signed Q2.13 and the matrix
+coefficients m00 to m22 (M00 to M22, row-major) are signed Q3.12::
+
+    UV = (U' * V') >> F
+    UU = (U' * U') >> F
+    VV = (V' * V') >> F
+    T  = clamp((k0 * UV + k1 * UU + k2 * VV) >> 13, 0, 4 * One - 1)
+
+Both branches are computed and one is kept::
+
+    if T <= One:
+        S0 = isqrt((One - T) << F)            exact integer square root
+        U'' = U'
+        V'' = V'
+    else:
+        r   = rsqrt(T)                        table with linear interpolation, below
+        S0  = 0
+        U'' = (U' * r) >> F
+        V'' = (V' * r) >> F
+
+``rsqrt`` covers T from One to 4 * One - 1. With ``G = F - 5``::
+
+    idx  = T >> G                         (32 to 127)
+    frac = T & (2^G - 1)
+    base(i) = isqrt((2^(2F + 5)) // i)    for i = 32 .. 128, so base(32) = One and base(128) = One / 2
+    r = base(idx) - (((base(idx) - base(idx + 1)) * frac) >> G)
+
+The table has 96 entries of F + 1 bits, computed from the formula when the
+RTL is elaborated. Its largest error against 1/sqrt(T) is below 2^-13.
+
+The matrix, squaring and luma scaling follow::
+
+    R1 = clamp((m00 * S0 + m01 * U'' + m02 * V'') >> 12, 0, 2 * One - 1)
+    G1 = clamp((m10 * S0 + m11 * U'' + m12 * V'') >> 12, 0, 2 * One - 1)
+    B1 = clamp((m20 * S0 + m21 * U'' + m22 * V'') >> 12, 0, 2 * One - 1)
+    R2 = (R1 * R1) >> F                   and likewise G2, B2
+    R  = min(65535, (L * R2 + 2^(F-1)) >> F)   and likewise G, B
+
+R, G and B are Q0.16 linear light on lanes 0, 1 and 2.
+
+Transmit
+--------
+
+The output registers at cycle 30 hold, for each word::
+
+    tx0_data = R, tx1_data = G, tx2_data = B   if DE and valid, else 0
+    tx0_de = tx1_de = tx2_de = DE
+    tx0_hs = HSYNC, tx0_vs = VSYNC
+
+``valid`` is 1 when an active set was in use at the table read, which is
+false from a clk_pix reset until the first set swap. Each forwarded clock
+clk_tx0 to clk_tx2 is clk_pix taken from the clock-tree branch that clocks
+its own lane's output registers, so the data of a lane switches within 35 ps
+of its clock's rising edge at the pins.
+
+Receive and elastic buffer
+==========================
+
+The capture registers at the input pins take rx_y, rx_cb, rx_cr, rx_de,
+rx_hs and rx_vs on every rising edge of clk_rx, and the word is written into
+the 32-entry register file on the next edge, one entry a cycle, blanking
+included. The 13 upper bits of each entry are written as 0.
+
+Write and read pointers are 6-bit binary counters whose low 5 bits address
+the register file. Each side passes its pointer in Gray code through a
+two-stage synchronizer to the other side. After a reset of either side the
+read side waits until the synchronized write pointer is at least 8 entries
+ahead (the start-up fill), and then reads one entry every cycle. The two
+clocks come from the same source, so the fill level only moves by the
+synchronizer's phase uncertainty, which is well inside 8 entries.
+
+The read side delivers blank words (all 33 bits 0) until the first word with
+VSYNC set has been read after the fill, so video always resumes at a frame
+boundary. If the synchronized distance ever reaches 0 while reading (an
+underflow, for example when clk_rx stops), the read side returns to the fill
+state and then again waits for VSYNC.
+
+Variables and commit
+====================
+
+Software writes 69 variables of 16 bits (:doc:`interface` gives the map)
+into shadow registers in the hclk domain, then writes COMMIT. A commit moves
+the shadow set into clk_pix through a four-phase handshake:
+
+1. hclk raises ``commit_req``, together with a two-bit commit sequence number
+   that counts commits. From then on the shadow set is held, and writes to
+   variables or COMMIT wait (HREADYOUT low) until the handshake ends.
+2. clk_pix synchronizes the request. On its rising edge it captures the shadow
+   set and the sequence number into the holding set.
+3. Eight clk_pix cycles later it checks the synchronized request again. If it
+   is still high, the commit is accepted: the holding set moves to the
+   committed set, the table synthesis engine (re)starts, and ``commit_ack``
+   rises. If it has fallen, the capture is dropped and no acknowledge is
+   given.
+4. hclk sees the acknowledge and lowers the request; clk_pix sees the request
+   low and lowers the acknowledge; the handshake ends in hclk when the
+   synchronized acknowledge is low again.
+
+Eight cycles are 6.7 ns, more than one hclk period (2.5 ns) plus the
+synchronizer and the crossing bound. An hresetn that clears some shadow bits
+one hclk edge before the request falls is therefore always seen as a fallen
+request, and the mixed capture is dropped instead of committed.
+
+A synchronized copy of the clk_pix reset enters hclk. While it is set, COMMIT
+gets an ERROR response, and a raised request is withdrawn, which ends the
+handshake. No AHB transfer ever waits on a domain in reset.
+
+The DONE status belongs to one commit. It is cleared in hclk in the cycle in
+which a COMMIT write is accepted. The clk_pix side returns, with each
+completed regeneration, the sequence number of the set it was built from: it
+updates ``done_seq`` and then toggles ``done_toggle``. hclk synchronizes the
+toggle and sets DONE only if the returned sequence number equals the number
+of the latest accepted COMMIT. A status read right after COMMIT therefore
+shows DONE low until that commit's own tables are complete.
+
+Set swap
+--------
+
+The pixel path uses the active set: the table bank named by ``bank_sel``, the
+injection coefficients, k0 to k2 and the matrix. A frame's first active word
+is the first word with DE set after a word with VSYNC set. When that word is
+in the elastic buffer's output register (cycle 2):
+
+* if a regeneration has completed since the last swap, the active set
+  changes in the next cycle: ``bank_sel`` toggles and the injection, k and
+  matrix coefficients are copied from the committed set. That word and all
+  later words use the new set.
+* if a regeneration is still running, the sticky LATE flag is set and the old
+  set stays in use for the frame.
+
+Active video never mixes two sets, because no active word is in the pipeline
+during vertical blanking. A commit accepted while a regeneration runs
+restarts the engine with the new set, and clears the completed-but-unswapped
+state. LATE is cleared when a commit is accepted.
+
+Table synthesis engine
+======================
+
+A regeneration has a fixed schedule that does not depend on the data. It runs
+in four phases. Its datapath is one pipelined multiply-add unit and one
+pipelined divider that returns a quotient every cycle. The macros have no
+write mask, so four 16-bit entries are gathered into each 64-bit write.
+
+The committed variables used here are, by name (formats in
+:doc:`interface`): ``black`` (LM_BLACK), ``ws`` (LM_WHITE_SCALE),
+``sg`` (LM_SHADOW_GAIN), ``hg`` (LM_HIGHLIGHT_GAIN), ``mw`` (LM_MIDTONE_WIDTH),
+``nft = min(LM_FT_COUNT, 10)``, ``ftx[0..9]``, ``fty[0..9]``,
+``nsat = min(CC_SAT_COUNT, 6)``, ``satx[0..5]``, ``saty[0..5]`` and the
+transfer coefficients ``c[seg][k]`` (TF_C, signed Q1.14).
+
+Phase 0: derived constants
+--------------------------
+
+::
+
+    dg = sg - hg                                   (signed)
+    if dg > 0:
+        xc = DIV(max(0, 16384 - hg) << 16, dg)     crossing of the two lines, Q0.16
+        x0 = clamp(xc - (mw >> 1), 0, 65535)
+        x1 = clamp(xc + (mw >> 1), 0, 65535)
+        A  = (dg * mw) >> 15
+    c2 = 65536 - 4 * hg                            (signed)
+
+    Fine-tuning knots, k = 0 .. nft + 1:
+        FX = [0, ftx[0], ..., ftx[nft-1], 65535]
+        FY = [0, fty[0], ..., fty[nft-1], 65535]
+    Saturation knots, k = 0 .. nsat + 1:
+        SX = [0, satx[0], ..., satx[nsat-1], 65535]
+        SY = [s0, saty[0], ..., saty[nsat-1], s1]
+        where s0 = saty[0] and s1 = saty[nsat-1], or 4096 for both when nsat = 0
+
+    For each segment k of each knot list (k = 0 .. n):
+        dx = X[k+1] - X[k],  dy = Y[k+1] - Y[k]
+        slope[k] = DIV(|dy| << 12, dx) if dx > 0, else 0
+        negative slope if dy < 0          (signed Q4.12 slope, magnitude from DIV)
+
+Phase 1: forward curve
+----------------------
+
+For each sample i = 0 .. 1023::
+
+    x  = i << 6                                                Q0.16
+    xs = u16(((x - black) * ws) >> 14)                         offset and white scale
+    l1 = (sg * xs) >> 14                                       shadow line
+    l2 = ((hg * xs) >> 14) + c2                                highlight line
+    if dg <= 0:          y = l1
+    elif xs < x0:        y = l1
+    elif xs > x1:        y = l2
+    else:
+        t  = xs - x0
+        s  = DIV(t << 16, mw)                                  position in the blend, Q0.16
+        s2 = (s * s) >> 16
+        y  = l1 - ((A * s2) >> 16)                             mid-tone blend
+    y = u16(y)
+    k = number of m in 0 .. nft-1 with ftx[m] <= y             segment, by count
+    f = u16(FY[k] + ((sign[k] * slope[k] * (y - FX[k])) >> 12))  output fine-tuning
+    F[i] = f
+
+F is written into the forward-curve memory, four samples a word, as the
+tables are.
+
+Phase 2: inversion
+------------------
+
+The curve is inverted by a two-pointer walk over the forward samples, one
+division per entry. For each entry j = 0 .. 1023 with target ``g = j << 6``::
+
+    (i starts at 0 for j = 0 and is kept from entry to entry)
+    while i < 1022 and F[i+1] <= g:  i = i + 1
+    lo = F[i], hi = F[i+1]
+    if g <= lo:    P = i << 6
+    elif g >= hi:  P = (i + 1) << 6
+    else:          P = (i << 6) + DIV((g - lo) << 6, hi - lo)
+    P[j] = P                                                   Q0.16 perceptual HDR luma
+
+The walk takes at most 1,022 advances and 1,024 emits. P is written into the
+idle luma bank, four entries a word, as an intermediate.
+
+Phase 3: luma and chroma tables
+-------------------------------
+
+For each entry j = 0 .. 1023, with P = P[j] read back from the idle luma bank::
+
+    seg = P >> 14,  t = P & 16383
+    h3 = c[seg][3]
+    h2 = c[seg][2] + ((h3 * t) >> 14)
+    h1 = c[seg][1] + ((h2 * t) >> 14)
+    h0 = c[seg][0] + ((h1 * t) >> 14)
+    L[j] = u16(h0 * 4)                                         perceptual to linear, Q0.16
+
+    xj  = j << 6
+    k   = number of m in 0 .. nsat-1 with satx[m] <= xj
+    sat = u16(SY[k] + ((sign[k] * slope[k] * (xj - SX[k])) >> 12))   saturation gain, Q4.12
+    beta[j] = DIV(sat * P, max(xj, 64))                        chroma correction, Q4.12
+
+L overwrites P in the idle luma bank and beta goes into the idle chroma bank.
+The intermediate products h1 and h0 are not clamped; their ranges stay below
+2^17 and 2^18 in magnitude.
+
+Schedule
+--------
+
+The engine's schedule is a fixed number of clk_pix cycles from the accept of
+a commit to its completion, the same for every set. The planned count is at
+most 24,576 cycles and the requirement is 32,768 from the end of the COMMIT
+write, which leaves room for the handshake (about 15 clk_pix cycles). The
+exact count and the per-phase breakdown are given in the schedule table of
+the engine's implementation notes below.
+
+(The table of phase cycle counts is completed with the RTL.)
+
+Resets
+======
+
+Each clock domain has its own reset. rst_pix_n and rst_rx_n are asserted
+asynchronously and released through a reset synchronizer. hresetn is
+released synchronously to hclk by the system, as AMBA requires, so hclk
+registers take it directly as a synchronous reset and the first transfer
+after it is answered. Where a reset is copied into another, running domain,
+its reset synchronizer is followed by a two-stage synchronizer and only that
+output is used, so the copy asserts synchronously as well.
+
+========= ====================================================================
+reset     effect of this reset alone
+========= ====================================================================
+rst_rx_n  The buffer's write side stops. The read side is reset through a
+          synchronized copy, so the lanes go blank (DE, HSYNC and VSYNC low)
+          and resume at the next VSYNC after the buffer refills.
+rst_pix_n Pipeline, active set, engine and the clk_pix side of the handshake
+          reset, and the buffer's write side is held through a synchronized
+          copy. COMMIT gets ERROR and a raised request is withdrawn. After
+          release the lanes carry timing with RGB 0 until a committed set has
+          been swapped in.
+hresetn   Shadow registers return to their defaults and a handshake in
+          progress is dropped. The committed set, the active set and the
+          tables are kept.
+========= ====================================================================
+
+Registers use synchronous resets, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Only the reset synchronizers themselves use asynchronous
+set and clear, and they are not scanned.
+
+Clock gating and test
+=====================
+
+Every register group that has a load enable is clocked through a clock gate
+whose enable is the load enable OR the domain's reset, so a gated group still
+sees its synchronous reset. The gate's test enable is scan_en.
+
+In the shift mode test_mode and scan_en are 1, and the clock multiplexers on
+clk_rx and hclk select clk_pix, so every register runs from the clk_pix pin
+at 200 MHz. Eight scan chains are stitched by location after placement: six
+on clk_pix, one on clk_rx and one on hclk. No chain crosses a domain and none
+ends on a synchronizer's first stage.
