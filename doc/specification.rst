@@ -129,10 +129,12 @@ Both branches are computed and one is kept::
     idx  = T >> G                         (32 to 127)
     frac = T & (2^G - 1)
     base(i) = isqrt((2^(2F + 5)) // i)    for i = 32 .. 128, so base(32) = One and base(128) = One / 2
-    r = base(idx) - (((base(idx) - base(idx + 1)) * frac) >> G)
+    r = base(idx) - (((base(idx) - base(idx + 1)) * frac + 2^(G-1)) >> G)
 
-The table has 96 entries of F + 1 bits, computed from the formula when the
-RTL is elaborated. Its largest error against 1/sqrt(T) is below 2^-13.
+The table has 97 entries (i = 32 to 128) of F + 1 bits, computed from the
+formula when the RTL is elaborated. The interpolation step is rounded. The
+largest error against 1/sqrt(T) is below 2^-13 for FRAC_W of 14 and above,
+and below 2^-11 at 12 and 13.
 
 The matrix, squaring and luma scaling follow::
 

@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below has a failing case, a severity, the fix taken (or the
+reason for none) and the test or run that covers it. R1 to R14 come from the
+first round. R15 and R16 come from a second reading of the plan and the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The luma path summed uncentred Cb and Cr into the injection term.
+       Y' = 500, Cb = 400, Cr = 420 with a = b = 0.125 gave index 474 where
+       SL-HDR1 gives 500, so every colour with a negative term read the wrong
+       table entries.
+     - serious
+     - U = Cb - 512 and V = Cr - 512 first; Y'post = clamp(Y' + max(0, s)).
+       The same U and V feed the chroma scaling.
+     - bench run ``t_gt_1`` (pixels with negative, positive and zero terms
+       against the model); the model's self-test holds the example to 500.
+   * - R2
+     - A write-pointer bit bounded at 2.5 ns (three clk_pix periods) let the
+       synchronizer see Gray 01 then 10, read as 3 with two entries written.
+     - serious
+     - Every crossing, into hclk too, is bounded at one clk_pix period,
+       841.75 ps, with set_max_delay -ignore_clock_latency.
+     - sign-off sdc and constrained checks in both modes; the crossing report
+       from the routed database.
+   * - R3
+     - With hresetn through a reset synchronizer, hclk logic stayed in reset
+       for two edges after the bus was released, and a NONSEQ write at the
+       first edge completed OKAY and was lost.
+     - serious
+     - hclk logic takes hresetn directly as a synchronous reset, timed as an
+       AHB input. Only its copy into clk_pix is synchronized.
+     - bench run ``hresetn``: a write and a read in the first hclk cycle
+       after release, and after each other reset.
+   * - R4
+     - An hresetn asserted one hclk edge before the request fell could clear
+       part of the shadow set while clk_pix captured it; a four-cycle check
+       (3.4 ns) still saw the request high and committed a mixed set.
+     - serious
+     - The capture is accepted only if the synchronized request is still
+       high eight clk_pix cycles later (6.7 ns, more than one hclk period
+       plus the synchronizer).
+     - bench run ``handoff_reset`` (hresetn at each hclk phase across the
+       window; the set in use is wholly old, wholly new or dropped); the
+       timing argument in the specification.
+   * - R5
+     - COMMIT written while rst_pix_n was held left the request high with no
+       acknowledge, and the next variable write waited for the whole reset,
+       stalling the single-master bus.
+     - serious
+     - A synchronized copy of the clk_pix reset enters hclk. While it is set
+       COMMIT gets ERROR and a raised request is withdrawn.
+     - bench run ``pix_reset_commit``.
+   * - R6
+     - The late flag was set whenever a regeneration finished after a frame's
+       first active pixel, so a mid-frame commit for the next frame read as
+       late every frame.
+     - minor
+     - LATE is set when a frame's first active word arrives while a
+       regeneration is still running.
+     - bench run ``collisions``.
+   * - R7
+     - Counting active pixels per elapsed clock gives 0.838 at 4K120, not 1.
+     - minor
+     - pixels_per_clock is the least, over output lines, of active pixels
+       over the cycles from the line's first to last active pixel.
+     - workload run, goal bench_pixels_per_clock.
+   * - R8
+     - The plan said about 48 variables, its own list came to 53 before the
+       transfer coefficients.
+     - minor
+     - The register map fixes 69 variables and sizes the sets from them.
+     - register map in the interface specification; bench run ``ahb`` over
+       every register.
+   * - R9
+     - The lane word is 33 bits (the 34th wire is clk_rx), and the north edge
+       has 178 pins, not 179.
+     - minor
+     - Corrected.
+     - the pin script and the floorplan check use 178.
+   * - R10
+     - Utilization was defined with scan flops but the swap came after the
+       floorplan, so the planned core started at 55%.
+     - minor
+     - Utilization is measured after the scan swap at the floorplan
+       checkpoint, and the core is sized from the synthesized area.
+     - floorplan check in CI.
+   * - R11
+     - Chains hopping between clk_pix and hclk were still timed in func
+       through SDFHx1's unconditioned SI arcs and failed setup by about 75 ps.
+     - minor
+     - No chain crosses a domain: six on clk_pix, one on clk_rx, one on hclk.
+     - chain check in the floorplan check; scan shift simulation; func
+       timing.
+   * - R12
+     - A gated group with only its load enable on the gate saw no edge in
+       reset, so its synchronous reset never acted.
+     - minor
+     - A gate's enable is the load enable OR the domain's reset.
+     - four-state Icarus run after each reset; gate-level simulation from
+       random starts.
+   * - R13
+     - The limit of 100,000 cells lets synthesis reach 150,000, three times
+       the estimate.
+     - minor
+     - No change: the ceiling is twice the estimate on purpose, and the size
+       is steered by FRAC_W against the 50,000 estimate.
+     - cell counts at synthesis and after placement in the README.
+   * - R14
+     - clk_rx carries 25 ps of setup uncertainty on the lane, where the
+       requirement gives 10 ps.
+     - minor
+     - Kept as the stricter value; the capture window has about 330 ps to
+       spare.
+     - capture slack and spread report at both corners.
+   * - R15
+     - A reset copied into a running domain through a reset synchronizer
+       alone asserts asynchronously. hresetn falling just before a clk_pix
+       edge can reach some clock gates and registers of the commit logic and
+       not others, so part of a new set loads over the old one. The rst_rx_n
+       copy into the buffer's read side and the rst_pix_n copies into clk_rx
+       and hclk behave the same way.
+     - serious
+     - Every reset copy into another domain passes a reset synchronizer and
+       then a two-stage synchronizer, and only that output is used, so it
+       asserts synchronously too.
+     - sign-off crossings (the reset scheme) on the netlist; bench run
+       ``handoff_reset``.
+   * - R16
+     - A STATUS read right after COMMIT returned the previous
+       regeneration's DONE, because the clk_pix side clears it only after its
+       synchronizer and eight-cycle check. Software took the old tables as
+       ready, and the bench recorded about 3 clocks for regen_clocks.
+     - serious
+     - DONE is cleared in hclk when the COMMIT write is accepted, and set
+       again only by a completion that returns that commit's sequence number.
+     - bench run ``collisions`` (a STATUS read in the next transfer after
+       COMMIT), and the workload's regen_clocks.
