@@ -77,6 +77,12 @@ scaling::
 For example Y' = 500, Cb = 400, Cr = 420 and a = b = 0.125 (2048) give
 U = -112, V = -92 and s = -26, so Y'post stays 500.
 
+The luma path takes INJ_A and INJ_B, and the flag that says an active set is
+in use, in the cycle in which the word is at cycle 3. That is the first cycle
+of a new set after a swap. Y' + s and the sign of s come from two adders side
+by side in cycle 5, since the sum a * U + b * V already has Y' added in
+carry-save form.
+
 Tables
 ------
 
@@ -90,6 +96,12 @@ Each table has two banks, A and B. The active bank is read by the pixel path
 and the idle bank belongs to the table synthesis engine. ``bank_sel`` names
 the active bank (0 for A) and changes only at a set swap.
 
+The pixel path reads the active bank in every cycle, blanking included, at
+``Y'post >> 2`` held in cycle 5. A copy of ``bank_sel`` taken with the same
+word selects the macro output in cycle 6, so a word's address and data always
+come from one bank. The engine's port reaches the idle bank through the same
+multiplexers, and its read data comes back in the cycle after the read.
+
 Chroma path
 -----------
 
@@ -99,7 +111,8 @@ Chroma path
     V' = clamp((V * beta) >> (22 - F), -2^(F+1), 2^(F+1) - 1)
 
 U' and V' are signed with F fraction bits and F + 2 bits in all, so they stay
-below 2 in magnitude.
+below 2 in magnitude. The clamp limits are 2^23 before the shift for every F,
+so the overflow test looks at the same three product bits whatever F is.
 
 Reconstruction
 --------------
@@ -177,11 +190,32 @@ ahead (the start-up fill), and then reads one entry every cycle. The two
 clocks come from the same source, so the fill level only moves by the
 synchronizer's phase uncertainty, which is well inside 8 entries.
 
+The level is the synchronized write pointer minus the read pointer. Reading
+starts in the cycle after the level reaches 8, and from then on the level is
+9 in every cycle, give or take one entry of phase uncertainty. A word is in
+the buffer's output register 11 to 12 clk_pix periods after the clk_rx edge
+that writes it, depending on the phase between the two clocks.
+
 The read side delivers blank words (all 33 bits 0) until the first word with
 VSYNC set has been read after the fill, so video always resumes at a frame
-boundary. If the synchronized distance ever reaches 0 while reading (an
-underflow, for example when clk_rx stops), the read side returns to the fill
-state and then again waits for VSYNC.
+boundary. That VSYNC word is the first one delivered, and ``word_valid`` is 1
+with it and with every word read after it without a gap. The read side stops
+reading after the entry that brings the level to 0 (an underflow, for
+example when clk_rx stops), returns to the fill state and then again waits
+for VSYNC.
+
+The write side uses the synchronized read pointer only to stop writing while
+the buffer holds 32 entries, so an entry is never overwritten before it is
+read, and words that arrive then are dropped. A level of 16 or more never
+occurs while both clocks run. The read side takes it as a sign that clk_pix
+has stopped while the buffer filled, moves its pointer to the synchronized
+write pointer and fills again from there.
+
+Both pointers restart from 0 only if the two sides are in reset together.
+The copy of a reset that reaches the other side lags by up to four cycles, so
+rst_rx_n and rst_pix_n must each be held low for at least 8 cycles of both
+video clocks. A shorter pulse can leave the read side filling from entries
+written before the reset, with a wrong fill level until the next reset.
 
 Variables and commit
 ====================
@@ -351,11 +385,62 @@ Schedule
 The engine's schedule is a fixed number of clk_pix cycles from the accept of
 a commit to its completion, the same for every set. The planned count is at
 most 24,576 cycles and the requirement is 32,768 from the end of the COMMIT
-write, which leaves room for the handshake (about 15 clk_pix cycles). The
-exact count and the per-phase breakdown are given in the schedule table of
-the engine's implementation notes below.
+write, which leaves room for the handshake (about 15 clk_pix cycles).
 
-(The table of phase cycle counts is completed with the RTL.)
+===== ======================= =======
+phase work                    cycles
+===== ======================= =======
+0     derived constants       49
+1     forward curve           8,235
+2     inversion               4,114
+3     luma and chroma tables  8,224
+===== ======================= =======
+
+The start pulse is high for one cycle, one cycle after the accept. The phases
+follow it without a gap, 20,622 cycles in all, and done is high for one cycle
+right after them, 20,623 cycles after the start pulse and 20,624 after the
+accept. Busy is high from the cycle after the start pulse through the cycle
+in which done is high. The tables are complete when done rises, so the
+requirement leaves some 12,000 cycles to spare.
+
+The multiply-add unit computes ``c + ((a * b) >> s)`` with a signed 18-bit
+``a``, 17-bit ``b`` and 19-bit ``c``, and ``s`` one of 0, 12, 14, 15 and 16.
+It can negate the product before the shift, clamp the result to 0 to 65535,
+or clamp four times the result for L. A subtraction ``c - ((a * b) >> s)`` is
+done exactly as ``c + ((-(a * b) + 2^s - 1) >> s)``. Its result is registered
+six cycles after the operands are presented. Every denominator in the phases
+above is below 2^16, so the divider is built for 16-bit denominators. It
+starts a division every cycle and its quotient is ready 17 cycles after the
+operands.
+
+Phases 1 and 3 start one sample (one entry) every 8 cycles, and each
+operation of a sample runs at a fixed offset from its start, so the
+operations of up to seven samples overlap. In phase 1 the multiply-add
+computes xs, then only the line that the case of xs selects (l1, or l2
+clamped), then s2, the blend and the fine-tuning, with one division for s.
+Outside the blend the blend operation subtracts nothing, so y comes out of
+the same operation in every case. Phase 3 uses the multiply-add for h2, h1,
+h0, sat and ``sat * P`` and the divider for beta.
+
+Phase 2 reads forward words 0 and 1 in its first cycles and then runs exactly
+2,046 walk steps of two cycles. The first cycle of a step compares, and the
+second advances i or starts the division of entry j. Steps after entry 1,023
+do nothing. The two end cases go through the divider too, as DIV(0, 1) for
+``g <= lo`` and DIV(64, 1) for ``g >= hi``, so P is always ``(i << 6)`` plus the
+quotient. The last 18 cycles let the final division and write finish.
+
+Phase 1 writes forward words 0 to 255 once each, in order. Phase 2 reads
+forward words in order, each at most once, and writes P words 0 to 255 to
+the idle luma bank. Phase 3 reads each P word once, writes its L word to the
+same address later, and writes beta words 0 to 255 to the idle chroma bank.
+
+A start pulse while the engine is busy restarts it at phase 0 with the
+committed set as it then is. The abandoned run gives no done, and none of its
+writes reaches a macro after the cycle of the start pulse. A start pulse in
+the cycle in which done is high begins a new run, and that done still
+belongs to the completed one. The engine reads the committed set throughout
+a run, which is safe because only an accept changes the set and every accept
+restarts the engine.
 
 Resets
 ======

@@ -128,9 +128,17 @@ module hdrr #(
         .q    (pix_rst_in_rx)
     );
 
+    // The copy starts from a register, so the crossing bound is timed from a
+    // flop and not from the AHB pin with its 1.1 ns input budget.
+    logic hresetn_q;
+
+    always_ff @(posedge hclk_int) begin
+        hresetn_q <= hresetn;
+    end
+
     reset_sync u_h_rst_pix_sync (
         .clk       (clk_pix),
-        .rst_in_n  (hresetn),
+        .rst_in_n  (hresetn_q),
         .test_mode (test_mode),
         .rst_out   (h_rst_in_pix_raw)
     );

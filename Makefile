@@ -1,0 +1,111 @@
+# hdrr implementation flow
+
+VARIANT ?= hdrr
+BUILD := build/$(VARIANT)
+NUM_THREADS ?= 4
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= flow/sdc/hdrr_func.sdc
+SDC_FILES ?= $(sort $(wildcard flow/sdc/*.sdc))
+
+# Synthesis
+FRAC_W ?= 14
+CLOCK_PERIOD_PS := 841.75
+
+# Floorplan
+CORE_UTILIZATION := 52
+DIE_ASPECT := 1.6
+
+# Placement and routing layers
+PLACE_DENSITY := 0.60
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+export FLOW_DIR := flow
+export BUILD_DIR := $(BUILD)
+export PLATFORM_DIR RTL_FILES SDC_FUNC FRAC_W CLOCK_PERIOD_PS CORE_UTILIZATION DIE_ASPECT
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export TMPDIR ?= /tmp
+
+SYNTH_SCRIPTS := flow/scripts/synth.tcl
+OPENROAD_COMMON := flow/scripts/load.tcl flow/scripts/check_macros.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl $(OPENROAD_COMMON)
+GLOBAL_PLACE_SCRIPTS := flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(OPENROAD_COMMON)
+PLACE_SCRIPTS := flow/scripts/place.tcl $(OPENROAD_COMMON)
+
+.PHONY: all synth floorplan global_place place check-design check-floorplan ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_place_gp.odb
+place: $(BUILD)/3_place.odb
+
+# Stage inputs by content
+# Each stage depends on a file that holds a hash of its inputs' contents, its
+# settings and the tool's version. The file is rewritten only when that hash
+# changes, so a fresh checkout over an old build folder rebuilds nothing,
+# while any real change reruns the stage and everything after it.
+define input_hash
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); $(3); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Each stage's log, and its run time in runtimes.txt
+define run_stage
+	@echo "$(1): $(BUILD)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
+	else \
+		tail -n 20 $(BUILD)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(BUILD)/synth.hash: FORCE
+	$(call input_hash,$(RTL_FILES) $(SYNTH_SCRIPTS),FRAC_W=$(FRAC_W) PERIOD=$(CLOCK_PERIOD_PS) $(PLATFORM_DIR),$(YOSYS) -V)
+
+$(BUILD)/floorplan.hash: FORCE
+	$(call input_hash,$(FLOORPLAN_SCRIPTS),UTIL=$(CORE_UTILIZATION) ASPECT=$(DIE_ASPECT) $(PLATFORM_DIR),$(OPENROAD) -version)
+
+$(BUILD)/global_place.hash: FORCE
+	$(call input_hash,$(GLOBAL_PLACE_SCRIPTS) $(SDC_FILES),DENSITY=$(PLACE_DENSITY) LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(NUM_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
+
+$(BUILD)/place.hash: FORCE
+	$(call input_hash,$(PLACE_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(NUM_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
+
+# Stages
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(call run_stage,synth,$(YOSYS) -c flow/scripts/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.hash
+	$(call run_stage,floorplan,$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/floorplan.tcl)
+
+$(BUILD)/3_1_place_gp.odb: $(BUILD)/2_floorplan.odb $(BUILD)/global_place.hash
+	$(call run_stage,global_place,$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/global_place.tcl)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb $(BUILD)/place.hash
+	$(call run_stage,place,$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/place.tcl)
+
+# Checks
+# check-design holds the globally placed database to the constraints, the
+# macros and the supply. check-floorplan holds the floorplan and the placed
+# chains to the specification's targets.
+check-design: $(BUILD)/3_1_place_gp.odb
+	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/check_design.tcl
+
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_1_place_gp.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+ci-flow:
+	$(MAKE) NUM_THREADS=4 check-design check-floorplan
+
+clean:
+	rm -rf $(BUILD)
