@@ -230,10 +230,10 @@ the shadow set into clk_pix through a four-phase handshake:
 2. clk_pix synchronizes the request. On its rising edge it captures the shadow
    set and the sequence number into the holding set.
 3. Eight clk_pix cycles later it checks the synchronized request again. If it
-   is still high, the commit is accepted: the holding set moves to the
-   committed set, the table synthesis engine (re)starts, and ``commit_ack``
-   rises. If it has fallen, the capture is dropped and no acknowledge is
-   given.
+   has stayed high all that time, the commit is accepted: the holding set
+   moves to the committed set, the table synthesis engine (re)starts, and
+   ``commit_ack`` rises. If it has fallen, the capture is dropped and no
+   acknowledge is given.
 4. hclk sees the acknowledge and lowers the request; clk_pix sees the request
    low and lowers the acknowledge; the handshake ends in hclk when the
    synchronized acknowledge is low again.
@@ -245,15 +245,31 @@ request, and the mixed capture is dropped instead of committed.
 
 A synchronized copy of the clk_pix reset enters hclk. While it is set, COMMIT
 gets an ERROR response, and a raised request is withdrawn, which ends the
-handshake. No AHB transfer ever waits on a domain in reset.
+handshake. No AHB transfer ever waits on a domain in reset. A request that is
+still high when the clk_pix side leaves its own reset is therefore never
+taken as new. After the hresetn copy alone it is, because hclk can raise the
+next request before the copy has ended in clk_pix.
+
+The holding set, the committed set and the active coefficients hold data
+only, so they have no reset. Each is loaded through its own clock gate, and
+``active_valid`` qualifies the active coefficients.
 
 The DONE status belongs to one commit. It is cleared in hclk in the cycle in
 which a COMMIT write is accepted. The clk_pix side returns, with each
 completed regeneration, the sequence number of the set it was built from: it
-updates ``done_seq`` and then toggles ``done_toggle``. hclk synchronizes the
-toggle and sets DONE only if the returned sequence number equals the number
-of the latest accepted COMMIT. A status read right after COMMIT therefore
-shows DONE low until that commit's own tables are complete.
+updates ``done_seq`` and toggles ``done_toggle`` one cycle later. hclk
+synchronizes the toggle and sets DONE only if the returned sequence number
+equals the number of the latest accepted COMMIT and that commit's acknowledge
+has been seen. A status read right after COMMIT therefore shows DONE low
+until that commit's own tables are complete.
+
+The number returned is that of the set the engine was started with. It
+changes with the start pulse and not with the accept, because the engine can
+still complete the older set in the cycle of the pulse. hresetn restarts the
+numbering on both sides, so the first commit after it is number 1, and a
+regeneration that runs through it returns 0. The acknowledge condition keeps
+a return from such a regeneration from setting DONE while the numbering in
+hclk has just restarted.
 
 Set swap
 --------
@@ -273,7 +289,8 @@ in the elastic buffer's output register (cycle 2):
 Active video never mixes two sets, because no active word is in the pipeline
 during vertical blanking. A commit accepted while a regeneration runs
 restarts the engine with the new set, and clears the completed-but-unswapped
-state. LATE is cleared when a commit is accepted.
+state. A completion in the cycle of the start pulse belongs to the older set
+and is not swapped in either. LATE is cleared when a commit is accepted.
 
 Table synthesis engine
 ======================

@@ -53,7 +53,7 @@ module hdrr_tse #(
     localparam int SAT_KNOT        = 22;
     localparam int SLOPE_ISSUE     = 2;
 
-    // Phase 2 times: two reads fill the walk, then 2,046 steps of two cycles
+    // Phase 2 times. Two reads fill the walk before 2,046 steps of two cycles.
     localparam int WALK_FIRST = 4;
     localparam int WALK_LAST  = WALK_FIRST + 2 * 2046 - 1;
 
@@ -400,7 +400,7 @@ module hdrr_tse #(
         .result     (mac_result)
     );
 
-    // Divider operands; a division started in a cycle that needs none is ignored
+    // Divider operands. A division started in a cycle that needs none is ignored.
     logic [15:0] numerator_high;
     logic [16:0] delta_x;
     logic [16:0] delta_y;
@@ -522,7 +522,7 @@ module hdrr_tse #(
         x1 <= mac_result[15:0];
     end
 
-    // Knot tables: index 0 is the origin and any index past the point count is
+    // Knot tables. Index 0 is the origin and any index past the point count is
     // the end point, so phase 0 streams the knots and the segment count of
     // phases 1 and 3 reads the lower knot of its segment.
     logic        knot_sat;
@@ -655,7 +655,7 @@ module hdrr_tse #(
         delta_y <= {1'b0, knot_y} - {1'b0, previous_y};
     end
 
-    // Segment count: knots at or below the value, recomputed every cycle
+    // Segment count, the number of knots at or below the value, recomputed every cycle
     function automatic logic [3:0] ones(input logic [9:0] flags);
         logic [3:0] total;
         total = '0;
@@ -708,7 +708,7 @@ module hdrr_tse #(
         x_offset <= {1'b0, period[9:0], 6'd0} - {1'b0, black};
     end
 
-    // Distance from the segment's lower knot: y in phase 1, the entry's x in phase 3
+    // Distance from the segment's lower knot, for y in phase 1 and the entry's x in phase 3
     logic [15:0] y_value;
     logic        difference_clk;
     logic        y_clk;
@@ -757,14 +757,14 @@ module hdrr_tse #(
         .gclk    (sample_clk)
     );
 
-    // sample_1: {use highlight line, blend, xs}
+    // sample_1 holds {use highlight line, blend, xs}
     always_ff @(posedge sample_clk) begin
         sample_0 <= mac_result[15:0];
         sample_1 <= {dg_positive && !xs_below && xs_above, dg_positive && !xs_below && !xs_above, sample_0};
         sample_2 <= sample_1[16];
     end
 
-    // Upper numerator half: 16384 - hg in phase 0, the position in the blend in phase 1
+    // Upper numerator half, 16384 - hg in phase 0 and the position in the blend in phase 1
     logic numerator_high_load;
     logic numerator_high_clk;
 
@@ -857,7 +857,7 @@ module hdrr_tse #(
     logic             step_advance;
     logic             step_emit;
 
-    // Walk cycles are decoded a cycle early: a step's first cycle has an even count
+    // Walk cycles are decoded a cycle early. A step's first cycle has an even count.
     always_ff @(posedge clk) begin
         if (rst || start) begin
             walk_init <= 1'b0;
@@ -872,7 +872,7 @@ module hdrr_tse #(
 
     assign target_value = {target[9:0], 6'd0};
 
-    // First cycle of a step: decide and prepare the division
+    // First cycle of a step decides and prepares the division
     logic advance;
     logic at_or_below;
     logic at_or_above;
@@ -903,7 +903,7 @@ module hdrr_tse #(
         step_den <= walk_hi - walk_lo;
     end
 
-    // Second cycle: advance the pointer or start the division
+    // Second cycle advances the pointer or starts the division
     logic walk_clk;
     logic target_clk;
     logic walk_word_clk;

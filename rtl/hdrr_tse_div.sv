@@ -1,11 +1,10 @@
-// Table engine divider: quotient = min(65535, numerator / denominator), 65535 for 0.
-// A non-restoring divider with one quotient bit a stage, so each stage adds
-// or subtracts the denominator as the sign of the previous remainder says.
-// The remainder stays within plus or minus the denominator, so 17 bits hold
-// it and its sign. The
-// quotient saturates when the upper numerator half is not below the
-// denominator, which also covers a zero denominator. A new division can start
-// every cycle and its quotient is valid 17 cycles after the operands are presented.
+// Table engine divider: min(65535, numerator / denominator), 65535 when the denominator is 0
+// A non-restoring divider with one quotient bit a stage. Each stage adds or
+// subtracts the denominator as the sign of the previous remainder says, and
+// the remainder stays within plus or minus the denominator, so 17 bits hold
+// it. The quotient saturates when the upper numerator half is not below the
+// denominator, which covers a zero denominator too. A division can start every
+// cycle, and its quotient is valid 17 cycles after the operands are presented.
 module hdrr_tse_div (
     input  logic        clk,
     input  logic [31:0] numerator,

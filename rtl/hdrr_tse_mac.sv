@@ -19,8 +19,8 @@ module hdrr_tse_mac (
 
     localparam int W = 36;
 
-    // Each Booth row is kept as 19 bits with its sign bit inverted; the sum of
-    // the -2^18 corrections this needs is one constant row.
+    // Each Booth row is kept as 19 bits with its sign bit inverted. The -2^18
+    // corrections that this needs add up to one constant row.
     function automatic logic [W-1:0] sign_correction();
         logic [W-1:0] sum;
         sum = '0;
@@ -40,7 +40,7 @@ module hdrr_tse_mac (
         return {carry, sum};
     endfunction
 
-    // Shift as one-hot (12, 14, 15, 16; none is 0) and Booth digits of b,
+    // Shift as one-hot (12, 14, 15 or 16, and none for 0) and Booth digits of b,
     // both decoded ahead of the operand register
     logic [3:0]  shift_hot_next;
     logic [17:0] b_window;
@@ -164,15 +164,17 @@ module hdrr_tse_mac (
         clamp_3 <= clamp_2;
     end
 
-    // Stage 4: carry-select add, both upper sums formed beside the lower one
+    // Stage 4: carry-select add, both upper sums formed beside the lower one.
+    // The carry-in of the second upper sum is an extra low bit, so it becomes
+    // one adder and not an adder followed by an incrementer.
     logic [18:0] sum_low;
     logic [17:0] sum_high;
-    logic [17:0] sum_high_carry;
+    logic [18:0] sum_high_carry;
 
     always_comb begin
         sum_low = {1'b0, rows_3[0][17:0]} + {1'b0, rows_3[1][17:0]};
         sum_high = rows_3[0][W-1:18] + rows_3[1][W-1:18];
-        sum_high_carry = rows_3[0][W-1:18] + rows_3[1][W-1:18] + 18'd1;
+        sum_high_carry = {rows_3[0][W-1:18], 1'b1} + {rows_3[1][W-1:18], 1'b1};
     end
 
     logic [18:0] sum_low_4;
@@ -184,7 +186,7 @@ module hdrr_tse_mac (
     always_ff @(posedge clk) begin
         sum_low_4 <= sum_low;
         sum_high_4 <= sum_high;
-        sum_high_carry_4 <= sum_high_carry;
+        sum_high_carry_4 <= sum_high_carry[18:1];
         shift_4 <= shift_3;
         clamp_4 <= clamp_3;
     end

@@ -32,6 +32,10 @@ module hdrr_tx (
     end
 
     // Lane timing
+    //
+    // Synthesis would merge the three DE registers into one. Each lane needs
+    // its own at its pins, so the group is kept.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (rst) begin
             tx0_de <= 1'b0;

@@ -123,7 +123,7 @@ module hdrr_vars #(
 
     // Committed set
     logic       committed_gclk;
-    logic [1:0] committed_seq;
+    logic [1:0] engine_seq;
 
     clock_gate u_committed_gate (
         .clk     (clk),
@@ -136,22 +136,34 @@ module hdrr_vars #(
         committed_set <= holding_set;
     end
 
+    // The engine can complete the old set in the cycle of the start pulse, so
+    // the number of the set it runs changes with the pulse, not the accept.
     always_ff @(posedge clk) begin
         if (rst) begin
-            committed_seq <= 2'd0;
-        end else if (accept) begin
-            committed_seq <= holding_seq;
+            engine_seq <= 2'd0;
+        end else if (tse_start) begin
+            engine_seq <= holding_seq;
         end
     end
 
     // Completion returned to hclk
+    logic done_pending;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            done_toggle <= 1'b0;
             done_seq <= 2'd0;
         end else if (tse_done) begin
-            done_toggle <= ~done_toggle;
-            done_seq <= committed_seq;
+            done_seq <= engine_seq;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done_pending <= 1'b0;
+            done_toggle <= 1'b0;
+        end else begin
+            done_pending <= tse_done;
+            done_toggle <= done_toggle ^ done_pending;
         end
     end
 
@@ -179,10 +191,11 @@ module hdrr_vars #(
     assign engine_running = tse_start | tse_busy | tse_done;
     assign swap = first_active & tables_ready & ~accept;
 
+    // A completion in the cycle of a start pulse belongs to the abandoned set.
     always_ff @(posedge clk) begin
         if (rst_pix | accept) begin
             tables_ready <= 1'b0;
-        end else if (tse_done) begin
+        end else if (tse_done & ~tse_start) begin
             tables_ready <= 1'b1;
         end else if (swap) begin
             tables_ready <= 1'b0;
