@@ -215,8 +215,8 @@ def write_hex(path, values, digits, written):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--frac-w", type=int, default=14, choices=range(12, 17),
-                        help="fraction width of the reconstruction (default 14)")
+    parser.add_argument("--frac-w", type=int, default=12, choices=range(12, 17),
+                        help="fraction width of the reconstruction (default 12)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     args = parser.parse_args()

@@ -1,6 +1,6 @@
 // HDR reconstructor top: clocks, resets and unit wiring
 module hdrr #(
-    parameter int FRAC_W = 14
+    parameter int FRAC_W = 12
 ) (
     // input lane
     input  logic        clk_rx,
