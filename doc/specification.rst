@@ -144,10 +144,11 @@ Both branches are computed and one is kept::
     base(i) = isqrt((2^(2F + 5)) // i)    for i = 32 .. 128, so base(32) = One and base(128) = One / 2
     r = base(idx) - (((base(idx) - base(idx + 1)) * frac + 2^(G-1)) >> G)
 
-The table has 97 entries (i = 32 to 128) of F + 1 bits, computed from the
-formula when the RTL is elaborated. The interpolation step is rounded. The
-largest error against 1/sqrt(T) is below 2^-13 for FRAC_W of 14 and above,
-and below 2^-11 at 12 and 13.
+The RTL holds the table as base(idx) and the step base(idx) - base(idx + 1)
+for idx = 32 to 127, of F + 1 and F - 6 bits, both computed from the formula
+when the RTL is elaborated. The interpolation step is rounded. The largest
+error against 1/sqrt(T) is below 2^-13 for FRAC_W of 14 and above, and below
+2^-11 at 12 and 13.
 
 The matrix, squaring and luma scaling follow::
 
@@ -158,6 +159,12 @@ The matrix, squaring and luma scaling follow::
     R  = min(65535, (L * R2 + 2^(F-1)) >> F)   and likewise G, B
 
 R, G and B are Q0.16 linear light on lanes 0, 1 and 2.
+
+Every product takes two cycles, a carry-save tree and then the final adder,
+and the square root is a restoring recurrence of one bit a step over cycles
+15 to 21. The reconstruction reads k0 to k2 while the word is at cycle 11 and
+the matrix coefficients while it is at cycle 21. Both come after the swap, so
+a frame's first active word always meets the new set.
 
 Transmit
 --------

@@ -228,10 +228,11 @@ module hdrr_recon #(
     // Square root of (One - T) << F, cycles 15 to 21
     //
     // Restoring digit recurrence, one root bit a step. A step costs about
-    // 250 ps at the slow corner, narrow or wide, so a stage holds two. The narrow
-    // first steps take up the odd ones in cycle 15, and cycle 21 keeps only
-    // the last step, a compare, in front of the branch select. One - T = One
-    // is carried as the full flag and becomes the root's top bit.
+    // 250 ps at the slow corner, narrow or wide, so a stage holds two. The
+    // narrow first steps take up the odd ones in cycle 15, and below FRAC_W 16
+    // cycle 21 keeps only the last step, a compare, in front of the branch
+    // select. One - T = One is carried as the full flag and becomes the root's
+    // top bit.
     localparam int LAST_STEPS = (F > 15) ? 2 : 1;
 
     function automatic int first_step(int stage);

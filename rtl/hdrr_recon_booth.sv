@@ -70,34 +70,42 @@ module hdrr_recon_booth #(
     assign double = {multiplicand, 1'b0};
 
     // Partial products
-    logic [ROWS-1:0][P_W-1:0] rows;
+    localparam logic [A_W:0] SIGN_BIT = 1 << A_W;
+
+    logic [DIGITS-1:0]        take_single;
+    logic [DIGITS-1:0]        take_double;
+    logic [DIGITS-1:0]        negate;
+    logic [DIGITS-1:0][A_W:0] partial;
     logic [P_W-1:0]           negate_bits;
+    logic [ROWS-1:0][P_W-1:0] rows;
 
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
-        wire [2:0]   bits = window[2*digit+2:2*digit];
-        wire         negate = bits[2];
-        wire         take_single = bits[1] ^ bits[0];
-        wire         take_double = (bits == 3'b100) || (bits == 3'b011);
-        wire [A_W:0] magnitude = ({(A_W + 1){take_single}} & single) | ({(A_W + 1){take_double}} & double);
-        wire [A_W:0] product = magnitude ^ {(A_W + 1){negate}};
-
-        assign rows[digit] = P_W'({~product[A_W], product[A_W-1:0]}) << (2 * digit);
-        assign negate_bits[2*digit] = negate;
-
-        if (2 * digit + 1 < P_W) begin : gen_gap
-            assign negate_bits[2*digit+1] = 1'b0;
+    always_comb begin
+        negate_bits = '0;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            take_single[digit] = window[2*digit+1] ^ window[2*digit];
+            take_double[digit] = window[2*digit+:3] == 3'b100 || window[2*digit+:3] == 3'b011;
+            negate[digit] = window[2*digit+2];
+            negate_bits[2*digit] = window[2*digit+2];
         end
     end
 
-    if (2 * DIGITS < P_W) begin : gen_negate_top
-        assign negate_bits[P_W-1:2*DIGITS] = '0;
+    always_comb begin
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            partial[digit] = ({(A_W + 1){take_single[digit]}} & single) | ({(A_W + 1){take_double[digit]}} & double);
+            partial[digit] = partial[digit] ^ {(A_W + 1){negate[digit]}} ^ SIGN_BIT;
+        end
     end
 
-    if (SHARED) begin : gen_shared_row
-        assign rows[DIGITS] = negate_bits | CONSTANT;
-    end else begin : gen_split_rows
-        assign rows[DIGITS] = negate_bits;
-        assign rows[DIGITS+1] = CONSTANT;
+    always_comb begin
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            rows[digit] = P_W'(partial[digit]) << (2 * digit);
+        end
+        if (SHARED) begin
+            rows[DIGITS] = negate_bits | CONSTANT;
+        end else begin
+            rows[DIGITS] = negate_bits;
+            rows[ROWS-1] = CONSTANT;
+        end
     end
 
     // Reduction

@@ -32,35 +32,38 @@ module hdrr_recon_csa #(
 
     localparam int LEVELS = level_count();
 
-    wire [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
-
-    assign tree[0] = rows;
-
+    // Each level is one process on its own rows, which keeps event-driven
+    // simulators from re-evaluating the whole tree on every bit change.
     for (genvar level = 0; level < LEVELS; level++) begin : gen_level
         localparam int COUNT  = rows_after(level);
         localparam int GROUPS = COUNT / 3;
         localparam int NEXT   = COUNT - GROUPS;
 
-        for (genvar group = 0; group < GROUPS; group++) begin : gen_group
-            wire [WIDTH-1:0] a = tree[level][3*group];
-            wire [WIDTH-1:0] b = tree[level][3*group+1];
-            wire [WIDTH-1:0] c = tree[level][3*group+2];
-            wire [WIDTH-1:0] majority = (a & b) | (a & c) | (b & c);
+        logic [COUNT-1:0][WIDTH-1:0] level_in;
+        logic [NEXT-1:0][WIDTH-1:0]  level_out;
 
-            assign tree[level+1][2*group] = a ^ b ^ c;
-            assign tree[level+1][2*group+1] = {majority[WIDTH-2:0], 1'b0};
+        if (level == 0) begin : gen_first
+            assign level_in = rows;
+        end else begin : gen_next
+            assign level_in = gen_level[level-1].level_out;
         end
 
-        for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : gen_pass
-            assign tree[level+1][row-GROUPS] = tree[level][row];
+        always_comb begin
+            for (int group = 0; group < GROUPS; group++) begin
+                level_out[2*group] = level_in[3*group] ^ level_in[3*group+1] ^ level_in[3*group+2];
+                level_out[2*group+1] = ((level_in[3*group] & level_in[3*group+1])
+                                        | (level_in[3*group] & level_in[3*group+2])
+                                        | (level_in[3*group+1] & level_in[3*group+2])) << 1;
+            end
+            for (int row = 3 * GROUPS; row < COUNT; row++) begin
+                level_out[row-GROUPS] = level_in[row];
+            end
         end
 
-        for (genvar row = NEXT; row < ROWS; row++) begin : gen_unused
-            assign tree[level+1][row] = '0;
+        if (level == LEVELS - 1) begin : gen_last
+            assign sum = level_out[0];
+            assign carry = level_out[1];
         end
     end
-
-    assign sum = tree[LEVELS][0];
-    assign carry = tree[LEVELS][1];
 
 endmodule

@@ -28,29 +28,31 @@ module hdrr_recon_square #(
     end
 
     // Triangle: row i holds z[i] at 2i and z[i] & z[j] at i + j + 1 for j > i.
+    // Row i ends at bit i + M and row i + HALF starts above it, so the pair
+    // shares a row.
+    logic [M-1:0][M-1:0]   pairs;
     logic [M-1:0][P_W-1:0] triangle;
-
-    for (genvar i = 0; i < M; i++) begin : gen_triangle
-        wire [M-1:0]   pairs = z & {M{z[i]}};
-        wire [P_W-1:0] diagonal = P_W'(z[i]) << (2 * i);
-        wire [P_W-1:0] upper = P_W'(pairs >> (i + 1)) << (2 * i + 2);
-
-        assign triangle[i] = diagonal | upper;
-    end
-
-    // Row i ends at bit i + M and row i + HALF starts above it, so the pair shares a row.
     logic [ROWS-1:0][P_W-1:0] rows;
 
-    for (genvar i = 0; i < FOLDS; i++) begin : gen_fold
-        if (i + HALF < M) begin : gen_pair
-            assign rows[i] = triangle[i] | triangle[i+HALF];
-        end else begin : gen_single
-            assign rows[i] = triangle[i];
+    always_comb begin
+        for (int i = 0; i < M; i++) begin
+            pairs[i] = z & {M{z[i]}};
         end
     end
 
-    if (SIGNED) begin : gen_correction
-        assign rows[FOLDS] = P_W'({z & {M{negative}}, negative});
+    always_comb begin
+        for (int i = 0; i < M; i++) begin
+            triangle[i] = (P_W'(z[i]) << (2 * i)) | ((P_W'(pairs[i]) >> (i + 1)) << (2 * i + 2));
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < FOLDS; i++) begin
+            rows[i] = (i + HALF < M) ? triangle[i] | triangle[i+HALF] : triangle[i];
+        end
+        if (SIGNED) begin
+            rows[ROWS-1] = P_W'({z & {M{negative}}, negative});
+        end
     end
 
     // Reduction
