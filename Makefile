@@ -13,8 +13,12 @@ SDC_FUNC ?= flow/sdc/hdrr_func.sdc
 SDC_FILES ?= $(sort $(wildcard flow/sdc/*.sdc))
 
 # Synthesis
-FRAC_W ?= 14
+FRAC_W ?= 12
 CLOCK_PERIOD_PS := 841.75
+# ABC's delay model at SS reads far slower than OpenSTA on the same cells, so a
+# mapping target of the period sizes everything for speed. 1,100 ps gave 21%
+# fewer cells and the same slack after placement (runs/synthesis-size.rst).
+ABC_DELAY_PS := 1100
 
 # Floorplan
 CORE_UTILIZATION := 52
@@ -27,7 +31,7 @@ MAX_ROUTING_LAYER := M7
 
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
-export PLATFORM_DIR RTL_FILES SDC_FUNC FRAC_W CLOCK_PERIOD_PS CORE_UTILIZATION DIE_ASPECT
+export PLATFORM_DIR RTL_FILES SDC_FUNC FRAC_W CLOCK_PERIOD_PS ABC_DELAY_PS CORE_UTILIZATION DIE_ASPECT
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export TMPDIR ?= /tmp
 
@@ -70,7 +74,7 @@ define run_stage
 endef
 
 $(BUILD)/synth.hash: FORCE
-	$(call input_hash,$(RTL_FILES) $(SYNTH_SCRIPTS),FRAC_W=$(FRAC_W) PERIOD=$(CLOCK_PERIOD_PS) $(PLATFORM_DIR),$(YOSYS) -V)
+	$(call input_hash,$(RTL_FILES) $(SYNTH_SCRIPTS),FRAC_W=$(FRAC_W) PERIOD=$(CLOCK_PERIOD_PS) ABC=$(ABC_DELAY_PS) $(PLATFORM_DIR),$(YOSYS) -V)
 
 $(BUILD)/floorplan.hash: FORCE
 	$(call input_hash,$(FLOORPLAN_SCRIPTS),UTIL=$(CORE_UTILIZATION) ASPECT=$(DIE_ASPECT) $(PLATFORM_DIR),$(OPENROAD) -version)
@@ -101,11 +105,13 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_place_gp.odb $(BUILD)/place.hash
 check-design: $(BUILD)/3_1_place_gp.odb
 	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/check_design.tcl
 
-check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/3_1_place_gp.odb
-	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+CHECK_PLACED ?= $(BUILD)/3_place.odb
+check-floorplan: $(BUILD)/2_floorplan.odb $(CHECK_PLACED)
+	PLACED_DB=$(CHECK_PLACED) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# CI stops after global placement, so the floorplan check reads that.
 ci-flow:
-	$(MAKE) NUM_THREADS=4 check-design check-floorplan
+	$(MAKE) -k NUM_THREADS=4 CHECK_PLACED=$(BUILD)/3_1_place_gp.odb check-design check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,4 @@
-# Floorplan, pin, macro, layer and scan chain targets
-# Reads the floorplan checkpoint and a placed checkpoint through odb alone and
-# holds them, and the flow's settings, to the specification's figures.
+# hdrr floorplan and scan targets
 set build $::env(BUILD_DIR)
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_1_place_gp.odb"}]
@@ -268,21 +266,58 @@ foreach row [$block getRows] {
 }
 check [expr {$row_intrusions == 0}] "no row within 2.16 um of a macro ($row_intrusions)"
 
+# Every keep-out is also a hard placement blockage
+set covered 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {pattern macro_box} $macro_boxes {
+        lassign $macro_box bx0 by0 bx1 by1
+        if {[$box xMin] <= max($core_x0, $bx0 - $halo) && [$box yMin] <= max($core_y0, $by0 - $halo) \
+            && [$box xMax] >= min($core_x1, $bx1 + $halo) && [$box yMax] >= min($core_y1, $by1 + $halo)} {
+            incr covered
+        }
+    }
+}
+check [expr {$covered == [dict size $macro_boxes]}] "every keep-out is a placement blockage ($covered of [dict size $macro_boxes])"
+
 # Placed checkpoint
+# Cells are judged against the keep-outs only once they are legalized. A
+# global placement still overlaps macros here and there, and its keep-outs
+# rest on the rows and blockages checked above.
 set block [load_block $placed_db]
-set cell_intrusions 0
+set row_origins [dict create]
+foreach row [$block getRows] {
+    dict set row_origins [[$row getBBox] yMin] [[$row getBBox] xMin]
+}
+set site [expr {round(0.054 * $dbu)}]
+set legal 1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]
-    dict for {pattern macro_box} $macro_boxes {
-        if {[intrudes $macro_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-            incr cell_intrusions
-        }
+    if {![dict exists $row_origins [$box yMin]] || ([$box xMin] - [dict get $row_origins [$box yMin]]) % $site != 0} {
+        set legal 0
+        break
     }
 }
-check [expr {$cell_intrusions == 0}] "no placed cell within 2.16 um of a macro ($cell_intrusions)"
+if {$legal} {
+    set cell_intrusions 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict for {pattern macro_box} $macro_boxes {
+            if {[intrudes $macro_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                incr cell_intrusions
+            }
+        }
+    }
+    check [expr {$cell_intrusions == 0}] "no placed cell within 2.16 um of a macro ($cell_intrusions)"
+} else {
+    puts "note  [file tail $placed_db] is not legalized, so its cells are not held to the keep-outs"
+}
 
 # Scan chains
 set clock_ports {clk_pix clk_rx hclk}
@@ -327,21 +362,32 @@ proc clock_sources {net depth} {
     return [lsort -unique $sources]
 }
 
+set domain_of_net [dict create]
 proc domain_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return "unclocked"
+    }
+    set key [$net getName]
+    if {[dict exists $::domain_of_net $key]} {
+        return [dict get $::domain_of_net $key]
+    }
     set reached {}
-    foreach source [clock_sources [[$inst findITerm CLK] getNet] 0] {
+    foreach source [clock_sources $net 0] {
         if {$source in $::clock_ports} {
             lappend reached $source
         }
     }
     set functional [lsearch -all -inline -not $reached clk_pix]
     if {[llength $functional] == 1} {
-        return [lindex $functional 0]
+        set domain [lindex $functional 0]
+    } elseif {[llength $functional] == 0 && "clk_pix" in $reached} {
+        set domain clk_pix
+    } else {
+        set domain "unknown{$reached}"
     }
-    if {[llength $functional] == 0 && "clk_pix" in $reached} {
-        return clk_pix
-    }
-    return "unknown{$reached}"
+    dict set ::domain_of_net $key $domain
+    return $domain
 }
 
 # The scan inputs that a net reaches, through buffers and inverters

@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, pins, scan flops, taps and power grid
+# hdrr floorplan
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 set build $::env(BUILD_DIR)
@@ -7,7 +7,6 @@ link_design hdrr
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $build/2_floorplan.rpt w]
 
@@ -24,8 +23,8 @@ proc snap {value grid} {
 # become an SDFHx1, because utilization is measured after that swap.
 set site_width 0.054
 set row_height 0.27
-set flop_master [$::db findMaster DFFHQNx1_ASAP7_75t_L]
-set scan_master [$::db findMaster SDFHx1_ASAP7_75t_L]
+set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set swap_growth [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]] \
     - [um [$flop_master getWidth]] * [um [$flop_master getHeight]]}]
 
@@ -119,9 +118,9 @@ set buffer [find_macro fakeregfile_32x46 *u_eb*]
 set ram_width [um [[$luma_a getMaster] getWidth]]
 set regfile_height [um [[$buffer getMaster] getHeight]]
 
-# Keep-out around every macro. 2.16 um (40 sites, 8 rows) keeps cell pins and
-# the followpin vias clear of the macro edge, so that M4 pins and the M5 grid
-# straps over the macro can be reached from every side.
+# Keep-out around every macro. 2.16 um (40 sites, 8 rows) keeps cells and
+# their followpin vias clear of the macro edge, which leaves the M4 pins free
+# to reach and gives the core grid room to end before the macro grid begins.
 set halo 2.16
 
 # Each table pair faces a read channel that holds the address, entry select

@@ -27,5 +27,6 @@ global_placement \
     -density $::env(PLACE_DENSITY)
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+global_connect
 
 write_db $build/3_1_place_gp.odb

@@ -1,6 +1,9 @@
-# Kit and macro views at the slow corner
+# Kit and macro views, at the slow corner unless a stage sets corners first
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
+if {![info exists corners]} {
+    set corners SS
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -12,15 +15,23 @@ read_lef $platform/lef/fakeregfile_32x46.lef
 # The SIMPLE libraries have a few timing groups on output pins, which the
 # reader reports and ignores.
 suppress_message STA 1212
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+
+# The macros have one typical view, which serves every corner.
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$corner_option $lib_dir/fakeregfile_32x46.lib
+}
 
 # Cells kept out of repair
 # SLVT stays out until a later stage decides where it is needed, and the

@@ -22,12 +22,17 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+source $::env(FLOW_DIR)/scripts/check_macros.tcl
 estimate_parasitics -placement
 
 # Reports
 set report [open $build/3_place.rpt w]
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
+set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 puts $report "setup_wns_ps [format %.1f $wns]"
 puts $report "setup_tns_ps [format %.1f $tns]"
 
@@ -57,5 +62,6 @@ puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 close $report
 
+report_checks -path_delay max -group_path_count 1 -format end -digits 1 > $build/3_place_groups.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/3_place_paths.rpt
 write_db $build/3_place.odb

@@ -5,7 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(BUILD_DIR)
 set frac_w $::env(FRAC_W)
-set period_ps $::env(CLOCK_PERIOD_PS)
+set abc_delay_ps $::env(ABC_DELAY_PS)
 
 # Libraries
 # Logic maps to RVT only. Registers come from the LVT sequential library, and
@@ -49,9 +49,11 @@ setattr -unset init
 hierarchy -check -top hdrr
 
 # Generic synthesis
-# Multipliers are Booth encoded and carries use a Kogge-Stone prefix network.
-# The kit's full and half adder cells are left out on purpose: their ripple
-# chains were far slower at this clock than what ABC builds from plain gates.
+# Multipliers are Booth encoded and carries use a Kogge-Stone prefix network,
+# and ABC maps the whole netlist for delay. A trial at FRAC_W 14 with the
+# kit's full and half adder cells and ABC's default script left clk_pix
+# 1.4 ns short before placement, where this script met it with 48 ps to
+# spare, for 48% more cells and 36% more cell area.
 synth -top hdrr -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
@@ -71,13 +73,15 @@ set abc_args {}
 foreach lib $logic_libs {
     lappend abc_args -liberty $lib
 }
+# Each output drives about four buffer inputs (3.9 fF).
 set constraints $build/abc.constr
 set out [open $constraints w]
 puts $out "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $out "set_load 3.898"
 close $out
-# Delay-driven mapping against the clock period, then buffering and sizing.
-set abc_script "+strash;dch;map -D $period_ps -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+# Delay-driven mapping, then buffering and sizing. The target is set in the
+# Makefile; placement repair takes the paths that need more.
+set abc_script "+strash;dch;map -D $abc_delay_ps -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 abc -script $abc_script -constr $constraints {*}$abc_args {*}$dont_use_args
 
 # Clean up
@@ -92,5 +96,41 @@ set stat_libs {}
 foreach lib [concat $logic_libs $register_lib $gate_lib $macro_libs] {
     lappend stat_libs -liberty $lib
 }
-tee -q -o $build/synth_stat.txt stat {*}$stat_libs
+set stat [tee -q -o $build/synth_stat.txt -s result.string stat {*}$stat_libs]
+
+set cells 0
+set flops 0
+set macros 0
+set cell_area 0.0
+set macro_area 0.0
+foreach line [split $stat "\n"] {
+    if {![regexp {^\s*(\d+)\s+([0-9][0-9.eE+-]*)\s+(\S+)\s*$} $line -> count area type]} {
+        continue
+    }
+    if {$type eq "cells"} {
+        continue
+    }
+    if {[string match fake* $type]} {
+        incr macros $count
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    incr cells $count
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match DFF* $type]} {
+        incr flops $count
+    }
+}
+if {$cells == 0 || $flops == 0 || $macros != 6} {
+    error "cell statistics not understood: $cells cells, $flops flops, $macros macros"
+}
+set out [open $build/synth.rpt w]
+puts $out "frac_w $frac_w"
+puts $out "cells $cells"
+puts $out "flops $flops"
+puts $out "macros $macros"
+puts $out "cell_area_um2 [format %.1f $cell_area]"
+puts $out "macro_area_um2 [format %.1f $macro_area]"
+close $out
+
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,304 @@
+# Clock trees, SRAM clock pins, lane leaves and forwarded lane clocks
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+set build $::env(BUILD_DIR)
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints $::env(SDC_FUNC)
+
+# Parasitics and layers
+# The platform estimates clock wires at 51 ohm/um, an M2 figure. The trunks
+# are routed on M4 and above, so the tree is sized for M5 wire instead.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use [get_lib_cells $dont_use_cells]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc most_common {names} {
+    set counts [dict create]
+    foreach name $names {
+        dict incr counts $name
+    }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+# SRAM clock pins
+# The tree builder puts every macro on a macro tree of its own, which clocks
+# the SRAMs well ahead of their channel registers and costs hundreds of hold
+# buffers. Their clock pins are taken off before the tree is built and hung on
+# the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            lappend macro_clock_pins [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $macro_clock_pins] != 7} {
+    error "found [llength $macro_clock_pins] SRAM clock pins, expected 7"
+}
+
+# Clock path cells
+# Clock gates and the two test clock muxes come from synthesis as RVT cells
+# of the smallest drive. They are moved to LVT, and the muxes, which drive a
+# whole tree, to twice the drive.
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    }
+}
+foreach net {clk_rx_int hclk_int} {
+    [[driver_of [$block findNet $net]] getInst] swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+}
+estimate_parasitics -placement
+
+# Tree
+# BUFx16f and BUFx12 alone give about 40 ps less insertion than a list with
+# BUFx8 and BUFx4, since the tree then needs fewer levels.
+clock_tree_synthesis \
+    -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -repair_clock_nets
+estimate_parasitics -placement
+
+# Root of clk_pix at its pin
+# The pin is driven by a BUFx4 at sign-off. The tree builder puts the root
+# buffers in the middle of their sinks, and the pin would then drive the wires
+# there as well as the wires to the test inputs of both clock muxes in the
+# north corners. The root buffers are moved to the pin, and the muxes get a
+# buffer of their own there.
+set pin_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.5}]
+set mux_pins {}
+foreach iterm [[$block findNet clk_pix] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+        $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    } else {
+        lappend mux_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+if {[llength $mux_pins] > 0} {
+    insert_buffer -load_pins $mux_pins -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $pin_x [expr {$pin_y + 1.0}]] -buffer_name clk_pix_test -net_name clk_pix_test
+}
+
+# A net reaches its root through buffers alone
+proc on_buffers_below {net root} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Nets of a root's tree that drive register clock pins and no clock gate
+proc leaf_nets {root} {
+    set found {}
+    foreach net [$::block getNets] {
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0 && [on_buffers_below $net $root]} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# SRAM clock pins back, each on the nearest leaf of its own clock
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    lassign [iterm_xy $iterm] x y
+    set best NULL
+    set best_distance 0
+    foreach net [leaf_nets $root] {
+        lassign [iterm_xy [driver_of $net]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# Propagated clocks from here on, with the port budgets counted from the
+# tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# Lane leaves
+# Each lane's registers at the pins get a leaf buffer of their own, hung on
+# the net that fed most of them, so that the whole lane sees one clock edge.
+# That is the input lane's capture registers and each transmit lane's output
+# registers.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc own_leaf {name pins} {
+    set registers {}
+    set parents {}
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf_driver [[driver_of [$iterm getNet]] getInst]
+        if {[regexp {^clk_(tx\d_leaf|rx_capture)$} [$leaf_driver getName]]} {
+            puts "$name: [[$iterm getInst] getName] is already on [$leaf_driver getName]"
+            continue
+        }
+        lappend registers $iterm
+        lappend parents [[[$leaf_driver findITerm A] getNet] getName]
+        lassign [iterm_xy $iterm] register_x register_y
+        set x [expr {$x + $register_x}]
+        set y [expr {$y + $register_y}]
+    }
+    set leaf [odb::dbInst_create $::block $::leaf_master $name]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [$::block findNet [most_common $parents]]
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
+    $leaf setPlacementStatus PLACED
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "$name: [llength $registers] registers, fed from [most_common $parents]"
+    return $net
+}
+
+proc register_clock_pins {pins} {
+    set clock_pins {}
+    foreach pin $pins {
+        if {![$pin is_top_level_port]} {
+            lappend clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+        }
+    }
+    return $clock_pins
+}
+
+own_leaf clk_rx_capture [register_clock_pins [get_fanout -from [get_ports rx_*] -endpoints_only -flat]]
+foreach lane {0 1 2} {
+    set lane_leaf($lane) [own_leaf clk_tx${lane}_leaf \
+        [get_fanin -to [get_ports tx${lane}_*] -startpoints_only -flat]]
+}
+
+# Forwarded lane clocks
+# Each clk_txN output buffer moves from the tree's root onto its lane's leaf
+# and takes the same cell as the lane's data bits. Between them goes a chain
+# of buffers that stands in for the registers' clock-to-output delay and
+# output inverter, so that data and clock leave the pins together.
+foreach lane {0 1 2} {
+    set data_buffers {}
+    foreach port [get_ports tx${lane}_*] {
+        set driver [driver_of [[$block findBTerm [get_name $port]] getNet]]
+        lappend data_buffers [[[$driver getInst] getMaster] getName]
+    }
+    set output_buffer [[driver_of [[$block findBTerm clk_tx$lane] getNet]] getInst]
+    $output_buffer swapMaster [[ord::get_db] findMaster [most_common $data_buffers]]
+    [$output_buffer findITerm A] disconnect
+    [$output_buffer findITerm A] connect $lane_leaf($lane)
+}
+
+# Tree buffers left without a load, such as the branch that fed the output
+# buffers before
+set removed 1
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst] || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The chain grows one buffer at a time while the clock is early for the
+# lane's median pin, that is while half the difference between its hold and
+# setup slack exceeds half a buffer. The median leaves out a bit whose data
+# comes from elsewhere, which then shows in the reports.
+proc lane_offset {lane} {
+    set offsets {}
+    foreach port [get_ports tx${lane}_*] {
+        lappend offsets [expr {([get_property $port slack_min] - [get_property $port slack_max]) / 2.0}]
+    }
+    set offsets [lsort -real $offsets]
+    return [lindex $offsets [expr {[llength $offsets] / 2}]]
+}
+
+foreach lane {0 1 2} {
+    set output_input [get_pins -of_objects [get_cells -of_objects \
+        [get_pins -of_objects [get_nets clk_tx$lane] -filter "direction == output"]] -filter "direction == input"]
+    set offset [lane_offset $lane]
+    set step 18.0
+    set count 0
+    while {$offset > $step / 2.0 && $count < 10} {
+        insert_buffer -load_pins $output_input -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name clk_tx${lane}_delay -net_name clk_tx${lane}_delay
+        estimate_parasitics -placement
+        set new_offset [lane_offset $lane]
+        set step [expr {max(5.0, $offset - $new_offset)}]
+        set offset $new_offset
+        incr count
+    }
+    puts "clk_tx$lane: $count delay buffers, clock [format %.1f $offset] ps early for the median pin"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -clocks {clk_pix clk_rx hclk} -digits 1
+write_db $build/4_1_cts.odb

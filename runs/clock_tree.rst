@@ -1,0 +1,85 @@
+Clock tree: insertion, lane leaves and forwarded clocks
+========================================================
+
+These runs built the clk_pix tree on the placed database and read it at SS
+with placement parasitics and 5% OCV (the arrival figures below include the
+late derate). The first three used the 10:11 placement, the last the 11:00
+one, which also went on to routing.
+
+Insertion
+---------
+
+With the buffer list BUFx12, BUFx8 and BUFx4 and the builder's own root, the
+mean arrival at the clk_pix registers was 406 ps. The path report showed
+where the time went::
+
+     2   24.3  105.7   62.2   62.2 ^ clk_pix (in)
+     2   10.6   20.7   42.4  104.7 ^ clkbuf_0_clk_pix/Y (BUFx16f_ASAP7_75t_L)
+
+The pin is driven by a BUFx4 at sign-off, and it drove the wire to a root
+buffer in the middle of the core as well as the wires to both test clock
+muxes in the north corners. We moved the root buffers to the pin after the
+tree is built and gave the mux inputs a buffer of their own there, which cut
+the pin's delay to 8 to 11 ps. Dropping BUFx8 and BUFx4 from the list took
+another level out of the tree.
+
+A first attempt put a BUFx12 at the pin before the tree was built. The
+builder then skipped clk_pix altogether (CTS-0105, "already has clock
+buffer"), built only the gated subtrees and balanced them with 698 delay
+buffers. The root is therefore moved after the tree instead.
+
+========================================  =========  ========  ========
+tree                                      mean (ps)  max (ps)  skew (ps)
+========================================  =========  ========  ========
+BUFx12/8/4, root in the middle            406        442       124
+BUFx12/8/4, root at the pin               361        397       52
+BUFx12 only, clusters of 24, root at pin  331        365       59
+BUFx16f and BUFx12, root at the pin       324        362       60
+same, 11:00 placement                     339        380       55
+========================================  =========  ========  ========
+
+The latest placement gives a mean of 339 ps against the 350 ps target, with
+55 ps of skew. The latest registers are in small gated groups of the table
+synthesis engine (u_tse.x0, u_tse.x1), where the builder adds delay buffers
+ahead of the clock gate to balance them against the register tree.
+
+SRAM clock pins
+---------------
+
+The builder puts the macros on a tree of their own, so their clock pins are
+disconnected before the tree and each is connected afterwards to the nearest
+ungated leaf of its own clock (clk_rx for the register file's write clock).
+
+Lane leaves and forwarded clocks
+--------------------------------
+
+After the tree each lane's registers were spread over five to seven leaves.
+Each lane now gets a BUFx12 leaf of its own, hung on the net that fed most of
+its registers: the 33 capture registers of the input lane, and the output
+registers of each transmit lane. That took the input lane's capture slack
+spread from 40 ps to 13.5 ps at SS, with 144 ps of capture-clock insertion.
+
+Each clk_txN output buffer is moved onto its lane's leaf and takes the cell
+of the lane's data output buffers (BUFx6f). A chain of BUFx2 cells between
+leaf and output buffer stands in for the registers' clock-to-output delay
+and output inverter. The chain grows while the clock is early for the lane's
+median pin by more than half a buffer, which gave three buffers a lane.
+
+With both corners loaded in one session, a forwarded clock's latency mixes
+them. The SS setup check then read the FF clock arrival at the pin::
+
+       24.9  186.5 ^ clk_tx0_leaf/Y (BUFx12_ASAP7_75t_L)
+       10.1  227.6 ^ output11915/Y (BUFx6f_ASAP7_75t_L)
+     -185.7   slack (VIOLATED)
+
+So the lanes are balanced in the tree stage with SS alone loaded, the repair
+sessions with both corners drop the lane checks in memory, and the lanes are
+judged in one-corner reports. Worst slack at the transmit pins at 4_1_cts:
+
+======  ==========  =========  ==========  =========
+lane    SS setup    SS hold    FF setup    FF hold
+======  ==========  =========  ==========  =========
+tx0     5.9         19.0       15.8        21.4
+tx1     6.8         18.2       16.3        21.1
+tx2     5.6         17.5       16.1        20.7
+======  ==========  =========  ==========  =========
