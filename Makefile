@@ -7,6 +7,7 @@ NUM_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC ?= flow/sdc/hdrr_func.sdc
@@ -41,7 +42,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/
 GLOBAL_PLACE_SCRIPTS := flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(OPENROAD_COMMON)
 PLACE_SCRIPTS := flow/scripts/place.tcl $(OPENROAD_COMMON)
 
-.PHONY: all synth floorplan global_place place check-design check-floorplan ci-flow clean FORCE
+.PHONY: all synth floorplan global_place place check-design check-floorplan ci-flow ci ci-model ci-function ci-early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -62,11 +63,13 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# Each stage's log, and its run time in runtimes.txt
+# Each stage's log, and its run time in runtimes.txt. Stages of one build
+# folder run one at a time, even from two make sessions, so that two runs
+# never write the same checkpoint together.
 define run_stage
 	@echo "$(1): $(BUILD)/$(1).log"
 	@start=$$(date +%s); \
-	if $(2) > $(BUILD)/$(1).log 2>&1; then \
+	if flock $(BUILD)/.stage.lock sh -c '$(2) > $(BUILD)/$(1).log 2>&1'; then \
 		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
 	else \
 		tail -n 20 $(BUILD)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; \
@@ -113,5 +116,27 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(CHECK_PLACED)
 ci-flow:
 	$(MAKE) -k NUM_THREADS=4 CHECK_PLACED=$(BUILD)/3_1_place_gp.odb check-design check-floorplan
 
+# Continuous integration
+# The model checks itself and the committed vectors must equal a fresh
+# generation. Sign-off's function checks run on the sources, then the flow
+# through global placement with its checks, then the early sign-off on the
+# globally placed database.
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 model/hdrr_model.py --selftest
+	rm -rf $(BUILD)/vectors
+	python3 model/gen_vectors.py --out $(BUILD)/vectors
+	for file in $(BUILD)/vectors/*.hex; do cmp "$$file" tests/cases/$$(basename "$$file") || exit 1; done
+
+ci-function:
+	$(SIGNOFF) run signoff/hdrr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/hdrr.toml --early $(BUILD)/3_1_place_gp.odb --out build/signoff/ci-early
+
 clean:
 	rm -rf $(BUILD)
+
+# Clock trees, routing, GDS, views and sign-off
+include flow/backend.mk

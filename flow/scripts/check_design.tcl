@@ -1,6 +1,45 @@
 # Constraints, macros and supply on the globally placed database
 source $::env(FLOW_DIR)/scripts/load.tcl
 
+# Endpoints without a constraint
+# check_setup prints nothing for a clean design. Otherwise it gives a count and
+# the endpoints, one a line; any other line counts as a failure as well. A
+# forwarded clock's output port carries a generated clock and no data, so it
+# is not counted.
+proc check_unconstrained {} {
+    tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
+    set messages [string trim $messages]
+    if {$messages eq ""} {
+        puts "unconstrained endpoints: 0"
+        return 0
+    }
+    set lines [split $messages "\n"]
+    if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} [lindex $lines 0] -> count]} {
+        error "check_setup printed an unexpected report"
+    }
+    set endpoints [lmap line [lrange $lines 1 end] {string trim $line}]
+    if {[llength $endpoints] != $count} {
+        error "check_setup listed [llength $endpoints] of $count unconstrained endpoints"
+    }
+
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set unconstrained 0
+    foreach endpoint $endpoints {
+        if {$endpoint in $clock_sources} {
+            puts "forwarded clock port, not a data endpoint: $endpoint"
+        } else {
+            puts "unconstrained endpoint: $endpoint"
+            incr unconstrained
+        }
+    }
+    return $unconstrained
+}
+
 set build $::env(BUILD_DIR)
 read_db $build/3_1_place_gp.odb
 set block [ord::get_db_block]

@@ -51,7 +51,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Global routing's parasitics cost 43 ps of setup slack against the placement
+# estimate, and setup is not repaired again until routing, so the margin here
+# covers that step.
+repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

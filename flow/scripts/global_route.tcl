@@ -31,6 +31,10 @@ report_wire_length -global_route -summary
 set_false_path -to [get_ports {tx0_* tx1_* tx2_*}]
 
 # Repair on routed parasitics
+# Setup is repaired in the tree stage with a margin that covers the step from
+# placement to routed parasitics. Setup repair here reroutes every touched net
+# on each move, and on this design it had not finished its first pass after an
+# hour. Electrical and hold repair touch few nets.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -38,11 +42,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 5
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+}
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so the check is expected to

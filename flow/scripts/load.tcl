@@ -49,20 +49,3 @@ proc read_constraints {sdc} {
         error "[llength $warnings] warnings while reading $sdc"
     }
 }
-
-# Endpoints without a constraint
-# check_setup prints nothing for a clean design. Any line that is not the
-# known summary of unconstrained endpoints counts as a failure as well.
-proc check_unconstrained {} {
-    tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
-    set messages [string trim $messages]
-    if {$messages eq ""} {
-        puts "unconstrained endpoints: 0"
-        return 0
-    }
-    puts $messages
-    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $messages -> count]} {
-        return $count
-    }
-    error "check_setup printed an unexpected report"
-}

@@ -77,6 +77,13 @@ module hdrr_scan_tb;
     logic shifted_in [MAX_CHAINS][MAX_LENGTH + COMPARED];
     logic shifted_out [MAX_CHAINS][MAX_LENGTH + COMPARED];
 
+    // Rising edges so far. A probe module written from the chain list counts
+    // each listed flop whose output is first known after any other number of
+    // edges than its place in the list.
+    int edges = 0;
+    int probed = 0;
+    int out_of_place [MAX_CHAINS] = '{default: 0};
+
     // Output bits that differ from the input shifted through the given stages
     function automatic int mismatches(input int k, input int stages, input bit inverted, input int cycles);
         int count;
@@ -92,6 +99,7 @@ module hdrr_scan_tb;
     initial begin
         int cycles;
         int failures;
+        int listed;
         logic [15:0] lfsr [MAX_CHAINS];
 
         if (!$value$plusargs("chains=%d", chains) || chains < 1 || chains > MAX_CHAINS) begin
@@ -122,6 +130,7 @@ module hdrr_scan_tb;
             end
             #(PERIOD / 2.0);
             clk_pix = 1'b1;
+            edges++;
             #(PERIOD / 2.0);
             clk_pix = 1'b0;
             for (int k = 0; k < chains; k++) begin
@@ -132,6 +141,7 @@ module hdrr_scan_tb;
         // The flops start unknown, so the first known bit at a chain's output
         // comes after exactly as many edges as it has stages. Every stage is
         // an SDFH, which has only QN, so an odd count inverts the data.
+        #(PERIOD / 4.0);
         failures = 0;
         for (int k = 0; k < chains; k++) begin
             int first_known;
@@ -143,7 +153,11 @@ module hdrr_scan_tb;
                 end
             end
             inverted = length[k] % 2 == 1;
-            if (first_known == length[k] && mismatches(k, length[k], inverted, cycles) == 0) begin
+            if (out_of_place[k] != 0) begin
+                $display("chain %0d: %0d listed flops are not at their place in the chain", k, out_of_place[k]);
+            end
+            if (first_known == length[k] && mismatches(k, length[k], inverted, cycles) == 0
+                    && out_of_place[k] == 0) begin
                 if (inverted) begin
                     $display("chain %0d: %0d stages, first known bit after %0d edges, %0d bits out inverted, pass",
                              k, length[k], first_known, cycles - length[k] + 1);
@@ -165,6 +179,10 @@ module hdrr_scan_tb;
                 end
                 failures++;
             end
+        end
+        if (!$value$plusargs("listed=%d", listed) || probed != listed) begin
+            $display("chain list probe covers %0d flops, %0d listed", probed, listed);
+            failures++;
         end
         if (failures == 0) begin
             $display("SCAN PASS");
