@@ -509,3 +509,71 @@ clk_rx and hclk select clk_pix, so every register runs from the clk_pix pin
 at 200 MHz. Eight scan chains are stitched by location after placement: six
 on clk_pix, one on clk_rx and one on hclk. No chain crosses a domain and none
 ends on a synchronizer's first stage.
+
+Groups that hold data only (the holding, committed and active variable sets)
+have no reset, so their gates open on the load alone.
+
+Size
+====
+
+The plan estimated 50,000 cells. FRAC_W moves the size by only about 4% per
+two bits, because the engine, the variable sets and the control do not
+depend on it, so the block is built with FRAC_W = 12, the allowed width
+nearest the estimate. Synthesis maps with ABC against a 1,100 ps target
+rather than the period, since ABC's delay model at SS reads slower than the
+timer and otherwise sizes every cone for speed. The block then has 50,950
+cells after synthesis (9,123 flip-flops) and 50,894 after placement, without
+taps.
+
+Floorplan
+=========
+
+The core is sized from the synthesized netlist. Scan flip-flops are 25%
+larger than the plain ones they replace, so the cell area is taken after the
+scan swap: 7,604 um2 of cells and 3,613 um2 of macros, 11,217 um2 in all. At
+52% utilization that needs 21,571 um2 of core. With the die 1.6 times as
+wide as it is tall and a 2.16 um margin round the core, the die is
+191.4 x 119.6 um and the core 187.1 x 115.3 um, with the long edge north.
+
+All 178 video and AHB pins are on the north edge on M5, spread evenly over
+the die less 4 um at each corner, about 1.04 um apart. Buses run MSB first
+from the west, and each lane's clock sits in the middle of its lane:
+
+============== ====================================================
+lane           order, west to east
+============== ====================================================
+input          rx_y[9:0], rx_cb[9:4], clk_rx, rx_cb[3:0],
+               rx_cr[9:0], rx_de, rx_hs, rx_vs
+transmit 0     tx0_data[15:7], clk_tx0, tx0_data[6:0], tx0_de,
+               tx0_hs, tx0_vs
+transmit 1, 2  txN_data[15:8], clk_txN, txN_data[7:0], txN_de
+AHB            hclk, hresetn, hsel, haddr, htrans, hwrite, hsize,
+               hready, hwdata, hrdata, hreadyout, hresp
+============== ====================================================
+
+rst_rx_n is on the west edge next to the north-west corner, and clk_pix,
+rst_pix_n, test_mode, scan_en, scan_in and scan_out are on the south edge
+east of the table macros.
+
+The pixel path runs south from the input pins to the table channels and back
+north to the transmit pins. The four table macros stand in a row on the
+south edge of the core: luma A (MY, pins east), the luma read channel, luma
+B (R0, pins west), then chroma A, the chroma channel and chroma B in the
+same way. A channel is 12.96 um wide: the 2.16 um keep-outs of both macros
+and room for the address, entry-select and engine write registers and the
+hold buffers that the macro pins need. The forward-curve macro is in the
+south-east corner with its pins facing west to the engine, and the register
+file is in the north-west corner under the input pins with its pins facing
+east. Macros are placed R0 or MY only, at positions derived from the core.
+
+Power grid
+==========
+
+The grid has M1 and M2 followpin rails, M5 and M6 straps at 2.7 um pitch,
+and M7 straps at 10.8 um pitch that are the block's supply pins. The macros'
+M4 supply pins are joined by the M5 straps that cross them. Nothing is
+routed above M7. The pitch comes from the static drop on an early placement
+at 184 mW with 4 mW for each SRAM, against 12.6 mV (2% of 0.63 V): M5 and
+M6 at 5.4 um with M7 at 21.6 um dropped 35.5 mV, and the chosen grid 8.0 mV
+on VDD and 7.4 mV on VSS. The grid takes about a quarter of the M6 tracks
+and an eighth of the M5 tracks.

@@ -1,7 +1,6 @@
 # Clock trees, routing, GDS, hand-off views and sign-off, after place
 
 KLAYOUT ?= klayout
-SIGNOFF ?= signoff
 
 # Global route
 # Capacity held back for the detailed router on each layer, as pairs of layer

@@ -1,10 +1,10 @@
 Clock tree: insertion, lane leaves and forwarded clocks
 ========================================================
 
-These runs built the clk_pix tree on the placed database and read it at SS
-with placement parasitics and 5% OCV (the arrival figures below include the
-late derate). The first three used the 10:11 placement, the last the 11:00
-one, which also went on to routing.
+These runs built the clk_pix tree on the placed database of the FRAC_W 14
+netlist and read it at SS with placement parasitics and 5% OCV (the arrival
+figures below include the late derate). The first four rows used one
+placement, the last a later one with better placed timing.
 
 Insertion
 ---------
@@ -35,7 +35,7 @@ BUFx12/8/4, root in the middle            406        442       124
 BUFx12/8/4, root at the pin               361        397       52
 BUFx12 only, clusters of 24, root at pin  331        365       59
 BUFx16f and BUFx12, root at the pin       324        362       60
-same, 11:00 placement                     339        380       55
+same, later placement                     339        380       55
 ========================================  =========  ========  ========
 
 The latest placement gives a mean of 339 ps against the 350 ps target, with

@@ -16,6 +16,11 @@ fail() {
 for tool in iverilog vvp timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
+
+# Older Icarus releases cannot elaborate the RTL's constant functions.
+version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p')
+[ "${version:-0}" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found $(iverilog -V 2>&1 | head -1)"
+
 models=()
 for model in SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101; do
     [ -f "$CELLS/asap7sc7p5t_$model.v" ] || fail "kit cell model $CELLS/asap7sc7p5t_$model.v not found"

@@ -15,6 +15,11 @@ fail() {
 for tool in iverilog vvp python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
+
+# Older Icarus releases cannot elaborate the RTL's constant functions.
+version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p')
+[ "${version:-0}" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found $(iverilog -V 2>&1 | head -1)"
+
 [ -f "$SEQ_MODEL" ] || fail "kit cell model $SEQ_MODEL not found"
 
 # RTL in design.json order, taken from RTL_DIR

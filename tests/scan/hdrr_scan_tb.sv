@@ -82,7 +82,7 @@ module hdrr_scan_tb;
     // edges than its place in the list.
     int edges = 0;
     int probed = 0;
-    int out_of_place [MAX_CHAINS] = '{default: 0};
+    int out_of_place [MAX_CHAINS];
 
     // Output bits that differ from the input shifted through the given stages
     function automatic int mismatches(input int k, input int stages, input bit inverted, input int cycles);
@@ -109,6 +109,7 @@ module hdrr_scan_tb;
         cycles = 0;
         for (int k = 0; k < chains; k++) begin
             int value;
+            out_of_place[k] = 0;
             if (!$value$plusargs($sformatf("length%0d=%%d", k), value) || value < 1 || value > MAX_LENGTH) begin
                 $display("SCAN FAIL: no usable +length%0d", k);
                 $finish;

@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something, with the stage it
+reached. Slack is at SS with 5% OCV unless marked. Hold is at FF. Overflow is
+global-route overflow and DRC the detailed router's count. Area is the
+standard-cell area without macros. The records beside this file give the
+cause and fix for each.
+
+=== ================================ ========= ========= ========== ======= ======== ===== ========= =========================
+#   run                              stage     WNS (ps)  TNS (ps)   hold    overflow DRC   area um2  record
+=== ================================ ========= ========= ========== ======= ======== ===== ========= =========================
+1   FRAC_W 14, ABC at the period     synth     --        --         --      --       --    8,592     synthesis-size.rst
+2   FRAC_W 12, 14, 16                synth     --        --         --      --       --    8,221 (12) synthesis-size.rst
+3   FRAC_W 14, ABC at the period     place     -99.2     -3,234     --      --       --    9,522     placement.rst
+4   FRAC_W 12, ABC at the period     place     -58.9     -3,106     --      --       --    9,480     placement.rst
+5   FRAC_W 12, ABC at 1,100 ps       place     -59.0     -3,107     --      --       --    7,704     placement.rst
+=== ================================ ========= ========= ========== ======= ======== ===== ========= =========================
+
+In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
+with ideal clocks; register-to-register paths meet (clk_pix +0.1, +0.7 and
+0.0 ps).
