@@ -27,8 +27,8 @@ requirements.
      - serious
      - U = Cb - 512 and V = Cr - 512 first; Y'post = clamp(Y' + max(0, s)).
        The same U and V feed the chroma scaling.
-     - bench run ``t_gt_1`` (pixels with negative, positive and zero terms
-       against the model); the model's self-test holds the example to 500.
+     - bench run ``extremes`` (pixels with negative, positive and zero terms
+       against the model under every set); the model's self-test holds the example to 500.
    * - R2
      - A write-pointer bit bounded at 2.5 ns (three clk_pix periods) let the
        synchronizer see Gray 01 then 10, read as 3 with two entries written.
@@ -44,8 +44,8 @@ requirements.
      - serious
      - hclk logic takes hresetn directly as a synchronous reset, timed as an
        AHB input. Only its copy into clk_pix is synchronized.
-     - bench run ``hresetn``: a write and a read in the first hclk cycle
-       after release, and after each other reset.
+     - bench run ``ahb_reset``: a write and a read in the first hclk cycle
+       after release; ``rx_reset`` and ``pix_reset`` for the other resets.
    * - R4
      - An hresetn asserted one hclk edge before the request fell could clear
        part of the shadow set while clk_pix captured it; a four-cycle check
@@ -54,8 +54,9 @@ requirements.
      - The capture is accepted only if the synchronized request is still
        high eight clk_pix cycles later (6.7 ns, more than one hclk period
        plus the synchronizer).
-     - bench run ``handoff_reset`` (hresetn at each hclk phase across the
-       window; the set in use is wholly old, wholly new or dropped); the
+     - bench run ``handoff`` (hresetn at several hclk phases from 0.1 to
+       13 ns after COMMIT; the set in use is wholly old, wholly new or
+       dropped); the
        timing argument in the specification.
    * - R5
      - COMMIT written while rst_pix_n was held left the request high with no
@@ -64,7 +65,7 @@ requirements.
      - serious
      - A synchronized copy of the clk_pix reset enters hclk. While it is set
        COMMIT gets ERROR and a raised request is withdrawn.
-     - bench run ``pix_reset_commit``.
+     - bench run ``pix_reset`` (the reset at six points of a handshake).
    * - R6
      - The late flag was set whenever a regeneration finished after a frame's
        first active pixel, so a mid-frame commit for the next frame read as
@@ -72,7 +73,7 @@ requirements.
      - minor
      - LATE is set when a frame's first active word arrives while a
        regeneration is still running.
-     - bench run ``collisions``.
+     - bench run ``late``.
    * - R7
      - Counting active pixels per elapsed clock gives 0.838 at 4K120, not 1.
      - minor
@@ -84,8 +85,8 @@ requirements.
        transfer coefficients.
      - minor
      - The register map fixes 69 variables and sizes the sets from them.
-     - register map in the interface specification; bench run ``ahb`` over
-       every register.
+     - register map in the interface specification; bench run ``registers``
+       over every register.
    * - R9
      - The lane word is 33 bits (the 34th wire is clk_rx), and the north edge
        has 178 pins, not 179.
@@ -139,7 +140,7 @@ requirements.
        then a two-stage synchronizer, and only that output is used, so it
        asserts synchronously too.
      - sign-off crossings (the reset scheme) on the netlist; bench run
-       ``handoff_reset``.
+       ``handoff``.
    * - R16
      - A STATUS read right after COMMIT returned the previous
        regeneration's DONE, because the clk_pix side clears it only after its
@@ -148,5 +149,6 @@ requirements.
      - serious
      - DONE is cleared in hclk when the COMMIT write is accepted, and set
        again only by a completion that returns that commit's sequence number.
-     - bench run ``collisions`` (a STATUS read in the next transfer after
-       COMMIT), and the workload's regen_clocks.
+     - bench run ``commits`` (a STATUS read in the next transfer after
+       COMMIT, and a COMMIT just before an older regeneration completes),
+       and the workload's regen_clocks.

@@ -1,5 +1,7 @@
 include = "signoff/hdrr.limits.toml"
 design = "design.json"
+# Each tool's time-out, four times the default for 50,000 cells and 76,000 fill cells
+patience = 4
 
 [vars]
 build = "build/hdrr"

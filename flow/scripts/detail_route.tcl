@@ -10,19 +10,22 @@ if {![grt::have_routes]} {
 
 # Fill
 # Filler and decap cells go in before the router, because cells added after
-# routing can break spacing to its wires. Decaps come first, largest first,
-# and plain fillers close the gaps that are left.
-filler_placement {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# routing can break spacing to its wires. Each gap takes the fill of the
+# threshold flavour beside it, so all three flavours are listed, decaps first.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
 }
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # Route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $build/5_route_drc.rpt \
     -output_maze $build/5_route_maze.log \
     -drc_report_iter_step 5 \
@@ -32,8 +35,6 @@ detailed_route \
 if {[check_antennas -report_file $build/5_route_antennas.rpt] > 0} {
     repair_antennas
     detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $build/5_route_drc.rpt \
         -verbose 1
 }

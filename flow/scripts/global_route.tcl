@@ -41,9 +41,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 
+# Hold keeps the tree stage's 10 ps margin, which routed parasitics eat into.
 estimate_parasitics -global_routing
-if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 5
+if {[sta::worst_slack -min] < 10} {
+    repair_timing -hold -hold_margin 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt

@@ -193,7 +193,9 @@ foreach chain $chains {
     }
 
     # scan_out is tied low in the RTL. The port leaves the tie's net and
-    # joins the last QN. A tie left without loads is removed.
+    # joins the last QN. A tie left without loads is removed. One that still
+    # drives other pins is renamed, because a net named after the port would
+    # be written out as a second driver of the port.
     set out [$block findBTerm "scan_out\[$k\]"]
     set tie_net [$out getNet]
     if {$tie_net ne "NULL"} {
@@ -202,6 +204,8 @@ foreach chain $chains {
             set tie [[lindex [$tie_net getITerms] 0] getInst]
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $tie_net
+        } elseif {[$tie_net getName] eq "scan_out\[$k\]"} {
+            $tie_net rename "scan_out_tie_$k"
         }
     }
     $out connect $previous

@@ -8,8 +8,8 @@ module hdrr_scan_tb;
     localparam int MAX_CHAINS = 8;
     localparam int MAX_LENGTH = 4096;
 
-    // Bits compared after each chain has filled
-    localparam int COMPARED = 96;
+    // Random bits shifted in ahead of the zeros
+    localparam int PATTERN_BITS = 96;
 
     logic clk_pix = 1'b0;
     logic [7:0] scan_in = '0;
@@ -74,8 +74,8 @@ module hdrr_scan_tb;
 
     int chains = 0;
     int length [MAX_CHAINS];
-    logic shifted_in [MAX_CHAINS][MAX_LENGTH + COMPARED];
-    logic shifted_out [MAX_CHAINS][MAX_LENGTH + COMPARED];
+    logic shifted_in [MAX_CHAINS][MAX_LENGTH + PATTERN_BITS];
+    logic shifted_out [MAX_CHAINS][MAX_LENGTH + PATTERN_BITS];
 
     // Rising edges so far. A probe module written from the chain list counts
     // each listed flop whose output is first known after any other number of
@@ -115,7 +115,7 @@ module hdrr_scan_tb;
                 $finish;
             end
             length[k] = value;
-            cycles = length[k] + COMPARED > cycles ? length[k] + COMPARED : cycles;
+            cycles = length[k] + PATTERN_BITS > cycles ? length[k] + PATTERN_BITS : cycles;
             lfsr[k] = 16'hace1 + 16'(k * 16'h1357);
         end
 
@@ -126,7 +126,7 @@ module hdrr_scan_tb;
         for (int cycle = 0; cycle < cycles; cycle++) begin
             for (int k = 0; k < chains; k++) begin
                 lfsr[k] = {lfsr[k][14:0], lfsr[k][15] ^ lfsr[k][13] ^ lfsr[k][12] ^ lfsr[k][10]};
-                scan_in[k] = cycle < COMPARED ? lfsr[k][0] : 1'b0;
+                scan_in[k] = cycle < PATTERN_BITS ? lfsr[k][0] : 1'b0;
                 shifted_in[k][cycle] = scan_in[k];
             end
             #(PERIOD / 2.0);

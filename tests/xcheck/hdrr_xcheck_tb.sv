@@ -202,9 +202,6 @@ module hdrr_xcheck_tb;
         if (unknown(scan_out)) begin
             fail($sformatf("scan_out %b", scan_out));
         end
-        if (unknown({clk_tx0, clk_tx1, clk_tx2}) || {clk_tx0, clk_tx1, clk_tx2} != 3'b000) begin
-            fail($sformatf("clk_tx0-2 %b %b %b while clk_pix is low", clk_tx0, clk_tx1, clk_tx2));
-        end
         if (video_known) begin
             if (unknown({tx0_de, tx1_de, tx2_de, tx0_hs, tx0_vs})) begin
                 fail($sformatf("DE %b %b %b HSYNC %b VSYNC %b", tx0_de, tx1_de, tx2_de, tx0_hs, tx0_vs));
@@ -219,10 +216,11 @@ module hdrr_xcheck_tb;
         end
     end
 
-    always @(posedge clk_pix) begin
+    // Lane clocks are read a quarter period after each clk_pix edge.
+    always @(clk_pix) begin
         #(PIX_PERIOD / 4.0);
-        if (unknown({clk_tx0, clk_tx1, clk_tx2}) || {clk_tx0, clk_tx1, clk_tx2} != 3'b111) begin
-            fail($sformatf("clk_tx0-2 %b %b %b while clk_pix is high", clk_tx0, clk_tx1, clk_tx2));
+        if (unknown({clk_tx0, clk_tx1, clk_tx2}) || {clk_tx0, clk_tx1, clk_tx2} != {3{clk_pix}}) begin
+            fail($sformatf("clk_tx0-2 %b %b %b while clk_pix is %b", clk_tx0, clk_tx1, clk_tx2, clk_pix));
         end
     end
 

@@ -11,15 +11,50 @@ own Yosys and OpenROAD scripts.
 
 ![placed hdrr](runs/layout.png)
 
-__LAYOUT_NOTE__
+The picture is the placed block (run 5 in runs/README.rst): the four table
+macros on the south edge with their read channels, the forward-curve macro in
+the south-east corner and the register file in the north-west corner under
+the input pins.
 
 ## Targets and results
 
-__RESULTS_TABLE__
+Figures at SS (0.63 V, 100 C) with 5% OCV, from the commit named. Figures
+that rest on the SRAM and register-file models, which have typical views
+only, are estimates.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput (bench_pixels_per_clock) | at least 1 | 1 | workload run, signoff bench, a342c5d |
+| table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | workload run, a342c5d |
+| engine schedule | planned 24,576 | 20,623 cycles from start to done | engine unit test, fc5dd75 |
+| latency, buffer read to pins | at most 36 | 30 by design | pipeline table in doc/specification.rst |
+| cells | about 50,000 (ceiling 100,000) | 50,950 synthesized, 50,894 placed (FRAC_W 12) | runs/placement.rst, fa04592 |
+| utilization at the floorplan | 52% after the scan swap | 52.00% | floorplan report, fa04592 |
+| outline | 1.6:1, long edge north | die 191.4 x 119.6 um | floorplan report, fa04592 |
+| north pins | 178 in the display order | 178, order checked | check-floorplan, fa04592 |
+| clk_pix setup after placement | about -42 ps or better | 0.0 ps register to register; lane outputs -59.0 ps with ideal clocks | runs/placement.rst, fa04592 |
+| crossings bounded | 841.75 ps, no clock group | every crossing bounded, 24 exceptions, early sign-off passes | CI early run, 266be1f |
+| clk_pix skew and insertion | 80 ps, 350 ps | not yet measured on the final tree | |
+| lane skew, capture insertion | 35 ps, 150 ps | not yet measured on the final tree | |
+| SLVT share | at most 25% | 0% after placement (repair uses RVT and LVT) | place.tcl dont-use list |
+| static IR drop | 2% (12.6 mV) per rail | 8.0 mV VDD, 7.4 mV VSS on an early placement, uniform activity | spec, power grid |
+| function coverage | 90% lines and branches | passes (signoff coverage) | CI, 266be1f |
+| mutants | 26 of 30 and 14 of 20 | passes, 1 survivor | CI, 266be1f |
 
 ## Status
 
-__STATUS__
+The block is built at full size and placed on its designed floorplan at
+1.188 GHz. The RTL, the bench, the model and the constraints are complete,
+and CI holds them to the sign-off command's lock, design, bench, coverage,
+mutant and early checks and to the floorplan targets. It is **not signed
+off**: the clock trees, routing, GDS and the whole sign-off run are in
+progress, and signoff/pending lists every check that cannot pass yet and
+why. hdrr is the only level, so no flat timing across levels is needed.
+
+Our own scripts cover what the command does not measure: the floorplan and
+scan-chain check (`make check-floorplan`), a four-state Icarus run after each
+reset (scripts/xcheck.sh), the pixel latency (scripts/latency.sh) and a scan
+shift through every chain (scripts/scan_shift.sh).
 
 ## Layout of the repository
 
