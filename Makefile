@@ -116,12 +116,29 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(CHECK_PLACED)
 ci-flow:
 	$(MAKE) -k NUM_THREADS=4 CHECK_PLACED=$(BUILD)/3_1_place_gp.odb check-design check-floorplan
 
+# Own checks
+# What the sign-off command does not measure: a four-state run after each
+# reset on the RTL and on the synthesized netlist, the pixel latency, and a
+# shift through every scan chain of the placed (or final) netlist.
+.PHONY: own-checks xcheck latency scan-shift
+own-checks: xcheck latency scan-shift check-floorplan
+
+xcheck: $(BUILD)/synth.v
+	BUILD_DIR=$(BUILD) scripts/xcheck.sh
+	BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v scripts/xcheck.sh
+
+latency:
+	BUILD_DIR=$(BUILD) scripts/latency.sh
+
+scan-shift: $(BUILD)/3_place.odb
+	BUILD_DIR=$(BUILD) scripts/scan_shift.sh
+
 # Continuous integration
 # The model checks itself and the committed vectors must equal a fresh
 # generation. Sign-off's function checks run on the sources, then the flow
 # through global placement with its checks, then the early sign-off on the
-# globally placed database.
-ci: ci-model ci-function ci-flow ci-early
+# globally placed database, and the own four-state and latency checks.
+ci: ci-model ci-function ci-flow ci-early latency xcheck
 
 ci-model:
 	python3 model/hdrr_model.py --selftest

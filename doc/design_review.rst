@@ -112,8 +112,10 @@ requirements.
        reset, so its synchronous reset never acted.
      - minor
      - A gate's enable is the load enable OR the domain's reset.
-     - four-state Icarus run after each reset; gate-level simulation from
-       random starts.
+     - four-state Icarus run after each reset on the synthesized netlist
+       (``make xcheck``; the RTL run alone cannot show it, since an RTL
+       register is clocked by a 0 to X edge); gate-level simulation from
+       random starts (sign-off gatesim).
    * - R13
      - The limit of 100,000 cells lets synthesis reach 150,000, three times
        the estimate.
