@@ -40,6 +40,10 @@ scan_in[7:0]                   in     scan chain inputs
 scan_out[7:0]                  out    scan chain outputs (0 until the chains are stitched)
 ============================== ====== ============================================
 
+rst_rx_n and rst_pix_n must each be held low for at least 8 cycles of both
+video clocks, so that both sides of the elastic buffer see the reset
+(:doc:`specification`, Receive and elastic buffer).
+
 Video lanes
 ===========
 
