@@ -27,15 +27,15 @@ only, are estimates.
 | throughput (bench_pixels_per_clock) | at least 1 | 1 | workload run, signoff bench, a342c5d |
 | table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | workload run, a342c5d |
 | engine schedule | planned 24,576 | 20,623 cycles from start to done | engine unit test, fc5dd75 |
-| latency, buffer read to pins | at most 36 | 30 by design | pipeline table in doc/specification.rst |
+| latency, buffer read to pins | at most 36 | 30 cycles, 32 words measured | `make latency`, 0356b61 |
 | cells | about 50,000 (ceiling 100,000) | 50,950 synthesized, 50,894 placed (FRAC_W 12) | runs/placement.rst, fa04592 |
 | utilization at the floorplan | 52% after the scan swap | 52.00% | floorplan report, fa04592 |
 | outline | 1.6:1, long edge north | die 191.4 x 119.6 um | floorplan report, fa04592 |
 | north pins | 178 in the display order | 178, order checked | check-floorplan, fa04592 |
 | clk_pix setup after placement | about -42 ps or better | 0.0 ps register to register; lane outputs -59.0 ps with ideal clocks | runs/placement.rst, fa04592 |
 | crossings bounded | 841.75 ps, no clock group | every crossing bounded, 24 exceptions, early sign-off passes | CI early run, 266be1f |
-| clk_pix skew and insertion | 80 ps, 350 ps | not yet measured on the final tree | |
-| lane skew, capture insertion | 35 ps, 150 ps | not yet measured on the final tree | |
+| clk_pix skew and insertion | 80 ps, 350 ps | trial tree: 55 ps, 339 ps mean, placement parasitics; final tree not yet measured | runs/clock_tree.rst |
+| lane skew, capture insertion | 35 ps, 150 ps | trial tree: capture insertion 144 ps, capture slack spread 13.5 ps; lane skew not yet measured | runs/clock_tree.rst |
 | SLVT share | at most 25% | 0% after placement (repair uses RVT and LVT) | place.tcl dont-use list |
 | static IR drop | 2% (12.6 mV) per rail | 8.0 mV VDD, 7.4 mV VSS on an early placement, uniform activity | spec, power grid |
 | function coverage | 90% lines and branches | passes (signoff coverage) | CI, 266be1f |
@@ -46,15 +46,26 @@ only, are estimates.
 The block is built at full size and placed on its designed floorplan at
 1.188 GHz. The RTL, the bench, the model and the constraints are complete,
 and CI holds them to the sign-off command's lock, design, bench, coverage,
-mutant and early checks and to the floorplan targets. It is **not signed
-off**: the clock trees, routing, GDS and the whole sign-off run are in
-progress, and signoff/pending lists every check that cannot pass yet and
-why. hdrr is the only level, so no flat timing across levels is needed.
+mutant and early checks, to the floorplan and scan targets, and to our own
+four-state and latency checks. It is **not signed off**. The clock trees,
+global and detailed routing have run as trials (runs/clock_tree.rst,
+runs/global_route.rst), but no committed run has yet reached the GDS, and
+the whole sign-off has not been run. signoff/pending lists every check that
+cannot pass yet and why. hdrr is the only level, so no flat timing across
+levels is needed. The RTL is not frozen yet.
 
-Our own scripts cover what the command does not measure: the floorplan and
-scan-chain check (`make check-floorplan`), a four-state Icarus run after each
-reset (scripts/xcheck.sh), the pixel latency (scripts/latency.sh) and a scan
-shift through every chain (scripts/scan_shift.sh).
+Our own scripts cover what the command does not measure:
+
+| check | command | result |
+|---|---|---|
+| floorplan, pins, macros, layers, chains | `make check-floorplan` | 58 of 58 pass on the placed database |
+| four-state run after each reset, RTL and netlist | `make xcheck` | pass |
+| latency from buffer read to pins | `make latency` | 30 cycles for all 32 marked words |
+| scan shift through every chain | `make scan-shift` | 8 of 8 chains pass (6 x 1,319 on clk_pix, 59 on clk_rx, 1,138 on hclk) |
+| clk_pix skew and insertion, lane skew, capture spread, crossing report | | not written yet: they need the routed database |
+
+Each was seen to fail once on a planted fault (a swapped pin, a reset
+removed, an extra pipeline stage, a broken chain link).
 
 ## Layout of the repository
 
@@ -90,6 +101,7 @@ through global placement (which stops on an unconstrained endpoint, an SDC
 object that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan checks, and `signoff run --early` on the placed database.
 
-`make place` builds up to placement, `make gds` to the GDS, `make views` the
-hand-off views, and `make signoff` rebuilds everything from a clean checkout
-and runs the whole sign-off and our own scripts. build/ holds every result.
+`make place` builds up to placement. `make gds`, `make views` and `make
+signoff` (everything from a clean checkout, the whole sign-off and our own
+scripts) are written but have not yet run end to end. build/ holds every
+result.
