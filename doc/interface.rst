@@ -3,7 +3,7 @@ hdrr interface
 ===============
 
 This document specifies what is seen at the ports and registers of hdrr. The
-arithmetic behind the video outputs is in :doc:`specification`.
+arithmetic behind the video outputs is in the specification.
 
 Ports
 =====
@@ -28,8 +28,9 @@ tx2_data[15:0], tx2_de         out    transmit lane 2: B, DE
 clk_tx2                        out    lane 2 clock
 hclk                           in     AHB clock, 400 MHz, asynchronous
 hresetn                        in     AHB reset, active low, released synchronously to hclk
-hsel, haddr[11:0], htrans[1:0],in     AHB-Lite slave inputs
-hwrite, hsize[2:0], hready,
+hsel, haddr[11:0],             in     AHB-Lite slave inputs
+htrans[1:0], hwrite,
+hsize[2:0], hready,
 hwdata[31:0]
 hrdata[31:0], hreadyout, hresp out    AHB-Lite slave outputs
 clk_pix                        in     pixel clock, 1,188 MHz
@@ -42,7 +43,7 @@ scan_out[7:0]                  out    scan chain outputs (0 until the chains are
 
 rst_rx_n and rst_pix_n must each be held low for at least 8 cycles of both
 video clocks, so that both sides of the elastic buffer see the reset
-(:doc:`specification`, Receive and elastic buffer).
+(specification, section Receive and elastic buffer).
 
 Video lanes
 ===========
@@ -140,7 +141,7 @@ M21 = 7600, M22 = 0.
 Commit handshake and status
 ===========================
 
-:doc:`specification` describes the handshake. Seen from the bus:
+The specification describes the handshake. Seen from the bus:
 
 * A COMMIT write clears DONE and sets BUSY. BUSY stays set until the
   handshake ends, a few hclk and clk_pix cycles later.

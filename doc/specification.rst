@@ -12,7 +12,7 @@ while the pixel path reads the other half.
 
 The block is one flat level, ``hdrr``, in ASAP7 at a 1,188 MHz pixel clock.
 Ports, registers and the order of competing requests are specified in
-:doc:`interface`. This document gives the function of every unit, the
+the interface document. This document gives the function of every unit, the
 arithmetic, the schedules and the physical plan.
 
 Notation
@@ -227,7 +227,7 @@ written before the reset, with a wrong fill level until the next reset.
 Variables and commit
 ====================
 
-Software writes 69 variables of 16 bits (:doc:`interface` gives the map)
+Software writes 69 variables of 16 bits (the interface document gives the map)
 into shadow registers in the hclk domain, then writes COMMIT. A commit moves
 the shadow set into clk_pix through a four-phase handshake:
 
@@ -308,7 +308,7 @@ pipelined divider that returns a quotient every cycle. The macros have no
 write mask, so four 16-bit entries are gathered into each 64-bit write.
 
 The committed variables used here are, by name (formats in
-:doc:`interface`): ``black`` (LM_BLACK), ``ws`` (LM_WHITE_SCALE),
+the interface document): ``black`` (LM_BLACK), ``ws`` (LM_WHITE_SCALE),
 ``sg`` (LM_SHADOW_GAIN), ``hg`` (LM_HIGHLIGHT_GAIN), ``mw`` (LM_MIDTONE_WIDTH),
 ``nft = min(LM_FT_COUNT, 10)``, ``ftx[0..9]``, ``fty[0..9]``,
 ``nsat = min(CC_SAT_COUNT, 6)``, ``satx[0..5]``, ``saty[0..5]`` and the

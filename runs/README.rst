@@ -12,12 +12,19 @@ cause and fix for each.
 #   run                              stage     WNS (ps)  TNS (ps)   hold    overflow DRC   area um2  record
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 1   FRAC_W 14, ABC at the period     synth     --        --         --      --       --    8,592     synthesis-size.rst
-2   FRAC_W 12, 14, 16                synth     --        --         --      --       --    8,221 (12) synthesis-size.rst
+2   FRAC_W 12 (of 12, 14, 16)        synth     --        --         --      --       --    8,221     synthesis-size.rst
 3   FRAC_W 14, ABC at the period     place     -99.2     -3,234     --      --       --    9,522     placement.rst
 4   FRAC_W 12, ABC at the period     place     -58.9     -3,106     --      --       --    9,480     placement.rst
 5   FRAC_W 12, ABC at 1,100 ps       place     -59.0     -3,107     --      --       --    7,704     placement.rst
+6   run 5, tree, repair, global rt.  grt       +1.3      0          +0.1    0        --    --        global_route.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
 with ideal clocks; register-to-register paths meet (clk_pix +0.1, +0.7 and
-0.0 ps).
+0.0 ps). Row 6 is a trial of the back-end scripts on run 5's placement,
+before the scan tie fix, read at each corner in a session of its own with
+global-route parasitics: clk_pix insertion 307 ps mean with 53 ps of skew,
+the lanes at +4.7 to +8.2 ps of setup and +15.3 to +18.8 ps of hold at SS,
+capture insertion 144.5 ps and capture slack spread 16.3 ps. Its detailed
+route was still running (14,825 violations early in the first optimization
+pass) when these records were written.

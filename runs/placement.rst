@@ -1,6 +1,6 @@
-==========================
+===========================
 Placement at the real clock
-==========================
+===========================
 
 The full block was placed on its designed floorplan with the scan flops,
 clock gates, 5% OCV and the clock uncertainties in, and timed at SS with
