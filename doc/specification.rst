@@ -566,6 +566,42 @@ south-east corner with its pins facing west to the engine, and the register
 file is in the north-west corner under the input pins with its pins facing
 east. Macros are placed R0 or MY only, at positions derived from the core.
 
+Clocking
+========
+
+clk_pix drives the pipeline, the engine, the clk_pix side of the handshake
+and the read side of the buffer. Its tree is built with LVT buffers on M5
+wiring estimates, with the root buffers moved to the pin once the tree is
+built, so that the pin's own driver sees one load. The SRAM clock pins are
+taken off the tree before it is built and hung on the nearest ungated leaf
+of their own clock afterwards, so the macros are clocked with the registers
+around them rather than on a macro tree of their own. The target is 80 ps of
+skew and 350 ps of insertion at SS.
+
+clk_rx has a short local tree. The 33 capture registers of the input lane
+sit on one leaf of their own next to the input pins, which keeps the capture
+insertion under 150 ps and the spread of capture slack across the lane
+small. hclk has its own tree, and in shift mode the clock multiplexers put
+both clk_rx and hclk behind the clk_pix pin.
+
+Each transmit lane's output registers share one leaf of the clk_pix tree,
+and the lane's forwarded clock is taken from that same leaf. Between the leaf
+and the clock's output buffer a short chain of buffers stands in for the
+registers' clock-to-output delay and output inverter, and the clock's output
+buffer is the same cell as the data's. Data and clock therefore leave on the
+same edge with matched delays, and every bit switches within 35 ps of its
+lane clock at the pins.
+
+The constraints time each lane against its own forwarded clock on that same
+edge: a multicycle of 0 for setup and -1 for hold, with output delays of -35
+and +35 ps. This follows from the requirement itself, which compares each
+bit's transition with the edge of the lane clock that the same clk_pix edge
+launches, not with the next one. Launch and capture then come from one
+clk_pix edge through the lane's one leaf, so the check is the skew between
+the data and clock branches below that leaf. The testbench asserts the
+other half: every lane output changes only in the time step of its own
+clock's rising edge.
+
 Power grid
 ==========
 
