@@ -24,8 +24,8 @@ only, are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (bench_pixels_per_clock) | at least 1 | 1 | workload run, signoff bench, a342c5d |
-| table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | workload run, a342c5d |
+| throughput (bench_pixels_per_clock) | at least 1 | 1 | workload run, signoff bench, 9239d5d |
+| table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | workload run, 9239d5d |
 | engine schedule | planned 24,576 | 20,623 cycles from start to done | engine unit test, fc5dd75 |
 | latency, buffer read to pins | at most 36 | 30 cycles, 32 words measured | `make latency`, 0356b61 |
 | cells | about 50,000 (ceiling 100,000) | 50,950 synthesized, 50,894 placed (FRAC_W 12) | runs/placement.rst, fa04592 |
@@ -38,8 +38,8 @@ only, are estimates.
 | lane skew, capture insertion | 35 ps, 150 ps | trial tree: capture insertion 144 ps, capture slack spread 13.5 ps; lane skew not yet measured | runs/clock_tree.rst |
 | SLVT share | at most 25% | 0% after placement (repair uses RVT and LVT) | place.tcl dont-use list |
 | static IR drop | 2% (12.6 mV) per rail | 8.0 mV VDD, 7.4 mV VSS on an early placement, uniform activity | spec, power grid |
-| function coverage | 90% lines and branches | passes (signoff coverage) | CI, 266be1f |
-| mutants | 26 of 30 and 14 of 20 | passes, 1 survivor | CI, 266be1f |
+| function coverage | 90% lines and branches | 100% of 1,065 lines, 313 of 314 branches | CI, 9239d5d |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 caught | CI, 9239d5d |
 
 ## Status
 
@@ -66,6 +66,15 @@ Our own scripts cover what the command does not measure:
 
 Each was seen to fail once on a planted fault (a swapped pin, a reset
 removed, an extra pipeline stage, a broken chain link).
+
+One mutant survives the bench: `phase == TABLES` stuck at 0 in
+rtl/hdrr_tse.sv sends the engine, after its last phase, to an unused phase
+code instead of idle. Every decode compares the phase with one of the four
+working phases, so that code acts as idle, and the next start pulse clears
+it. A per-cycle record of every macro pin and lane output was the same with
+and without the mutant in the workload, extremes and commits runs. The
+command could not prove it harmless within its time, so it stays listed
+here as a survivor that no test can reach.
 
 ## Layout of the repository
 
