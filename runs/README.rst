@@ -14,9 +14,10 @@ cause and fix for each.
 1   FRAC_W 14, ABC at the period     synth     --        --         --      --       --    8,592     synthesis-size.rst
 2   FRAC_W 12 (of 12, 14, 16)        synth     --        --         --      --       --    8,221     synthesis-size.rst
 3   FRAC_W 14, ABC at the period     place     -99.2     -3,234     --      --       --    9,522     placement.rst
-4   FRAC_W 12, ABC at the period     place     -58.9     -3,106     --      --       --    9,480     placement.rst
-5   FRAC_W 12, ABC at 1,100 ps       place     -59.0     -3,107     --      --       --    7,704     placement.rst
+4   FRAC_W 12, ABC at the period     place     -61.7     -3,106     --      --       --    9,480     placement.rst
+5   FRAC_W 12, ABC at 1,100 ps       place     -59.8     -3,107     --      --       --    7,704     placement.rst
 6   run 5, tree, repair, global rt.  grt       +1.3      0          +0.1    0        --    --        global_route.rst
+7   scan stitch fix, run 5 again     place     -59.8     -3,107     --      --       --    7,704     scan-shift.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed

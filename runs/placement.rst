@@ -18,14 +18,15 @@ taps                              2,820          2,606
 clk_pix worst setup slack         +0.7 ps        0.0 ps
 clk_rx worst setup slack          +39.2 ps       +24.0 ps
 hclk worst setup slack            +343 ps        +330 ps
-lane outputs, worst               -58.9 ps       -59.0 ps
+lane outputs, worst               -61.7 ps       -59.8 ps
 total negative slack              -3,105.6 ps    -3,107.2 ps
 global placement / placement      486 / 416 s    505 / 469 s
 ================================= ============== ==============
 
 Every negative slack sits on the 53 transmit-lane outputs. With ideal clocks
 the forwarded clock reaches its pin at time 0, while the data carries the
-register's clock-to-output, an inverter and the output buffer::
+register's clock-to-output, an inverter and the output buffer, as in this
+path of lane 0::
 
        0.0    0.0 ^ tx0_data[8]_reg/CLK (SDFHx4_ASAP7_75t_L)
       50.4   50.4 v tx0_data[8]_reg/QN (SDFHx4_ASAP7_75t_L)

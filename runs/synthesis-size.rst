@@ -33,7 +33,7 @@ synthesized cells           64,604         50,950
 placed cells (no taps)      68,507         50,894
 cell area after placement   9,480 um2      7,704 um2
 clk_pix worst slack (SS)    +0.7 ps        0.0 ps
-lane outputs, ideal clocks  -58.9 ps       -59.0 ps
+lane outputs, ideal clocks  -61.7 ps       -59.8 ps
 global placement            486 s          505 s
 =========================== ============== ==============
 

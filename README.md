@@ -32,7 +32,7 @@ only, are estimates.
 | utilization at the floorplan | 52% after the scan swap | 52.00% | floorplan report, fa04592 |
 | outline | 1.6:1, long edge north | die 191.4 x 119.6 um | floorplan report, fa04592 |
 | north pins | 178 in the display order | 178, order checked | check-floorplan, fa04592 |
-| clk_pix setup after placement | about -42 ps or better | 0.0 ps register to register; lane outputs -59.0 ps with ideal clocks | runs/placement.rst, fa04592 |
+| clk_pix setup after placement | about -42 ps or better | 0.0 ps register to register; lane outputs -59.8 ps with ideal clocks | runs/placement.rst, fa04592 |
 | crossings bounded | 841.75 ps, no clock group | every crossing bounded, 24 exceptions, early sign-off passes | CI early run, 266be1f |
 | clk_pix skew and insertion | 80 ps, 350 ps | trial tree: 55 ps, 339 ps mean, placement parasitics; final tree not yet measured | runs/clock_tree.rst |
 | lane skew, capture insertion | 35 ps, 150 ps | trial tree: capture insertion 144 ps, capture slack spread 13.5 ps; lane skew not yet measured | runs/clock_tree.rst |
