@@ -13,6 +13,11 @@ export SDC_SHIFT
 ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export ROUTING_ADJUSTMENTS
 
+# Hold margin of the repairs on global-route parasitics, derived in the
+# specification from the slack lost between global route and extraction
+HOLD_MARGIN_PS := 15
+export HOLD_MARGIN_PS
+
 CORNERS := SS FF
 VIEW_CORNERS := SS TT FF
 
@@ -20,6 +25,7 @@ CTS_SCRIPTS := flow/scripts/cts.tcl $(OPENROAD_COMMON)
 CTS_REPAIR_SCRIPTS := flow/scripts/cts_repair.tcl $(OPENROAD_COMMON)
 CTS_SHIFT_SCRIPTS := flow/scripts/cts_shift.tcl $(OPENROAD_COMMON)
 GLOBAL_ROUTE_SCRIPTS := flow/scripts/global_route.tcl $(OPENROAD_COMMON)
+GLOBAL_ROUTE_SHIFT_SCRIPTS := flow/scripts/global_route_shift.tcl $(OPENROAD_COMMON)
 DETAIL_ROUTE_SCRIPTS := flow/scripts/detail_route.tcl $(OPENROAD_COMMON)
 ECO_SCRIPTS := flow/scripts/eco.tcl $(OPENROAD_COMMON)
 FINAL_SCRIPTS := flow/scripts/final.tcl $(OPENROAD_COMMON)
@@ -53,7 +59,10 @@ $(BUILD)/cts_shift.hash: FORCE
 	$(call input_hash,$(CTS_SHIFT_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS) SDC=$(SDC_SHIFT),$(OPENROAD) -version)
 
 $(BUILD)/global_route.hash: FORCE
-	$(call input_hash,$(GLOBAL_ROUTE_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ADJUST=$(ROUTING_ADJUSTMENTS) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
+	$(call input_hash,$(GLOBAL_ROUTE_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ADJUST=$(ROUTING_ADJUSTMENTS) HOLD=$(HOLD_MARGIN_PS) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
+
+$(BUILD)/global_route_shift.hash: FORCE
+	$(call input_hash,$(GLOBAL_ROUTE_SHIFT_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ADJUST=$(ROUTING_ADJUSTMENTS) HOLD=$(HOLD_MARGIN_PS) THREADS=$(BACKEND_THREADS) SDC=$(SDC_SHIFT),$(OPENROAD) -version)
 
 $(BUILD)/detail_route.hash: FORCE
 	$(call input_hash,$(DETAIL_ROUTE_SCRIPTS),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS),$(OPENROAD) -version)
@@ -77,8 +86,11 @@ $(BUILD)/4_2_cts.odb: $(BUILD)/4_1_cts.odb $(BUILD)/cts_repair.hash
 $(BUILD)/4_cts.odb: $(BUILD)/4_2_cts.odb $(BUILD)/cts_shift.hash
 	$(call run_stage,cts_shift,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/cts_shift.tcl)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/global_route.hash
+$(BUILD)/5_1_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/global_route.hash
 	$(call run_stage,global_route,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/global_route.tcl)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_1_grt.odb $(BUILD)/global_route_shift.hash
+	$(call run_stage,global_route_shift,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/global_route_shift.tcl)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/detail_route.hash
 	$(call run_stage,detail_route,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/detail_route.tcl)

@@ -38,8 +38,8 @@ foreach path [list $database $spef $netlist] {
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 read_spef $spef
+read_constraints $::env(SDC_FUNC)
 
 set figures {}
 proc figure {name value {format %.1f}} {

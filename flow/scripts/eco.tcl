@@ -52,6 +52,20 @@ set build $::env(BUILD_DIR)
 read_db $build/$input.odb
 set block [ord::get_db_block]
 
+# Routed parasitics, one extraction for every corner
+set spef $build/5_route.spef
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+foreach corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
+}
+
+# Constraints after the parasitics, so that the port budgets count from
+# the same reference register as in sign-off
 set ::clock_tree_built 1
 if {$mode eq "func"} {
     read_constraints $::env(SDC_FUNC)
@@ -65,18 +79,6 @@ if {$mode eq "func"} {
     # with scan_en free, and its own paths are dropped.
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
-}
-
-# Routed parasitics, one extraction for every corner
-set spef $build/5_route.spef
-if {$step eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    exit
-}
-foreach corner $corners {
-    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
 }
 
 proc slack_summary {label} {

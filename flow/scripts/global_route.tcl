@@ -6,7 +6,6 @@ set build $::env(BUILD_DIR)
 read_db $build/4_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -27,6 +26,14 @@ global_route \
     -verbose
 report_wire_length -global_route -summary
 
+# Constraints after the parasitics
+# The port budgets count from the register nearest the clock's mean arrival,
+# which the SDC picks when it is read. Read before any parasitics, it picked
+# a register that arrived 33 ps before the routed mean in shift at FF, and
+# the port paths were repaired against a budget that sign-off does not use.
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FUNC)
+
 # Same exclusion of the lane checks as in the tree stage
 set_false_path -to [get_ports {tx0_* tx1_* tx2_*}]
 
@@ -41,13 +48,25 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 
-# Hold keeps the tree stage's 10 ps margin, which routed parasitics eat into.
-estimate_parasitics -global_routing
-if {[sta::worst_slack -min] < 10} {
-    repair_timing -hold -hold_margin 10
+# Hold repair with a margin for the step to routed parasitics
+# At FF the global routes overestimate clock and data wires alike, by 20 to
+# 30 ps of insertion, and the uneven part of it made hold slack 0.8 ps worse
+# at the median and 14.4 ps worse at the 99.9th percentile once routed and
+# extracted. Each round of repair moves cells, and the incremental route
+# then changes the estimate again, so the repair is repeated up to three
+# times until the worst slack holds the margin.
+set hold_margin $::env(HOLD_MARGIN_PS)
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set worst [sta::worst_slack -min]
+    puts "hold round $round: worst slack [format %.1f $worst] ps"
+    if {$worst >= $hold_margin - 0.5} {
+        break
+    }
+    repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_hold_$round.rpt
 }
 
 # Antennas
@@ -63,4 +82,4 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
-write_db $build/5_1_grt.odb
+write_db $build/5_1_1_grt.odb

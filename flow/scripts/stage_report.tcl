@@ -7,6 +7,20 @@ set stage $::env(STAGE)
 read_db $build/$stage.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+
+# Parasitics: extracted once routed, from the global routes after global
+# routing, and from placement before
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# Constraints after the parasitics, for the port budgets' reference register
 set mode func
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
@@ -22,18 +36,6 @@ if {$mode eq "shift"} {
 } else {
     read_constraints $::env(SDC_FUNC)
     set name ${stage}_$::env(CORNER)
-}
-
-# Parasitics: extracted once routed, from the global routes after global
-# routing, and from placement before
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
-    estimate_parasitics -global_routing
-} else {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
 }
 
 set report [open $build/$name.rpt w]
