@@ -162,3 +162,4 @@ clean:
 # Clock trees, routing, GDS, views and sign-off
 include flow/backend.mk
 include flow/reports.mk
+include flow/picture.mk
