@@ -602,6 +602,290 @@ the data and clock branches below that leaf. The testbench asserts the
 other half: every lane output changes only in the time step of its own
 clock's rising edge.
 
+Hold margins
+============
+
+Hold is repaired three times, each time with a margin for what the next
+step takes. The tree stage repairs to 10 ps on placement estimates. The
+global-route stage repairs to 15 ps on global-route parasitics, in the
+functional mode and again in the shift mode, both corners loaded. After
+detailed routing the aim is 0 ps or more at FF in both modes, and the few
+endpoints below it are mended on the routed database by swapping LVT cells
+on their paths for their RVT twins, which needs no new wire.
+
+The 15 ps come from run 9, which repaired to only 10 ps in func at global
+route. Between its global-route parasitics and the extracted ones, at FF,
+the hold slack of the 13,152 functional endpoints within 40 ps changed as
+follows:
+
+=====================  ========
+rank                   change
+=====================  ========
+median                 -0.8 ps
+1% worst               -10.8 ps
+0.1% worst             -14.2 ps
+worst                  -18.0 ps
+=====================  ========
+
+The shift mode gave the same picture (-14.6 ps at the 0.1% rank, -17.0 ps
+worst). The global routes overestimate the clock wires, by 20 to 35 ps of
+insertion at FF, and unevenly between leaves, so that a launch leaf can end
+up 10 ps later against its capture leaf once routed. They overestimate the
+data wires too, which hides hold misses on long nets such as the write data
+of the forward-curve SRAM, 12 ps faster once extracted. With 15 ps, 7
+functional and 10 shift endpoints of run 9 would still have lost more than
+the margin. Those are left to the threshold swaps, which gained 1.5 to 8.4
+ps a swap in run 9. A margin of 18 ps would have covered them all, but the
+repair would then have had 5,692 functional endpoints of run 9 to mend, for
+2,288 at 15 ps. ``make reports`` measures the change again on every
+routed database (build/hdrr/reports/hold_loss_func.txt and
+hold_loss_shift.txt).
+
+The port budgets count from the clk_pix register nearest the mean arrival,
+which the SDC picks when it is read. Every flow session therefore reads its
+parasitics before its SDC, as sign-off does, so that the repairs and the
+reports count from the same register as sign-off.
+
+Timing exceptions
+=================
+
+Both modes read flow/sdc/hdrr_common.sdc, which sets the port drive and load
+and the derates, and holds no exception. The functional mode
+(flow/sdc/hdrr_func.sdc) adds two case analyses, the two disabled clock-mux
+inputs and the lane multicycles, and sources flow/sdc/hdrr_crossings.sdc for
+the crossings and pin resets. It also sources the sign-off command's helper
+for the port budgets, which holds no exception either. The shift mode
+(flow/sdc/hdrr_shift.sdc) has no exception but its two case analyses.
+Neither mode declares a clock group, a minimum delay or a false path
+without -hold. The crossing and clock-mux exceptions find their objects by
+query when the SDC is read, and a query that finds nothing stops the read,
+so the table gives what the queries find in run 9's final netlist. Each
+crossing row stands for two commands with the same -from and -to,
+``set_max_delay 841.75 -ignore_clock_latency`` and ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 7 28 27
+
+   * - kind
+     - objects
+     - mode
+     - reason
+     - covered by
+   * - case analysis, 0
+     - test_mode
+     - func
+     - The clock muxes pass clk_rx and hclk, and the reset synchronizers
+       follow their pins.
+     - Mode setting. Every bench run ties test_mode to 0 (tb/hdrr_tb.sv).
+   * - case analysis, 0
+     - scan_en
+     - func
+     - Every scan flop takes its D input and every clock gate follows its
+       enable.
+     - Mode setting. Every bench run ties scan_en to 0.
+   * - disable timing
+     - the input of the clk_rx mux cell that clk_pix alone reaches
+       (``_85502_/B`` in run 9)
+     - func
+     - clk_pix never passes the mux in this mode. The case analysis keeps it
+       out of timing, but the clock network that check_setup reads ignores
+       constants and would give every register behind the mux two clocks.
+     - Follows from test_mode at 0. Sign-off check crossings (item
+       clocked/func) and constrained (clock/func).
+   * - disable timing
+     - the input of the hclk mux cell that clk_pix alone reaches
+       (``_85503_/B`` in run 9)
+     - func
+     - As for the clk_rx mux.
+     - As for the clk_rx mux.
+   * - multicycle 0 (setup) and -1 (hold), one pair a lane
+     - ``-to`` tx0_*, tx1_*, tx2_* (53 ports)
+     - func
+     - Each lane is timed against its own forwarded clock on the clk_pix edge
+       that launches both (Clocking). With output delays of -35 ps (max) and
+       +35 ps (min), every bit must switch within 35 ps of that edge at the
+       pins.
+     - Testbench assertion ``lane_changed`` in tb/hdrr_tb.sv, which fails
+       when a lane output changes outside the time step of its clock's last
+       rising edge, and the checks in the clk_pix edge blocks of the same
+       file that every lane clock rises and falls in the time steps of
+       clk_pix. They run in every bench run on the RTL, and in sign-off's
+       gatesim on the synthesized and final netlists. Sign-off checks sdc
+       (output_delay/func) and slack (output_setup, output_hold) cover the
+       window itself.
+   * - crossing: write pointer
+     - 6 Gray registers ``u_eb.g_write_gray_sync[*].u_sync.d_reg`` (clk_rx)
+       to their first stages in clk_pix
+     - func
+     - One clk_pix period keeps the skew between the pointer bits below one
+       sample, so the read side sees the old or the new pointer. There is no
+       hold relation between asynchronous clocks.
+     - Sign-off checks crossings (synchroniser), constrained
+       (crossings/func) and sdc (longest set_max_delay at most 0.84175 ns);
+       the crossing list of ``make timing-report``.
+   * - crossing: read pointer
+     - 6 Gray registers ``u_eb.g_read_gray_sync[*].u_sync.d_reg``
+       (clk_pix) to their first stages in clk_rx
+     - func
+     - As for the write pointer.
+     - As for the write pointer.
+   * - crossing: commit request
+     - ``commit_req_reg`` (hclk) to ``u_vars.u_req_sync.meta_reg``
+     - func
+     - The bound is part of the eight-cycle acceptance window (Variables and
+       commit), which must cover one hclk period, the synchronizer and this
+       delay.
+     - As for the write pointer.
+   * - crossing: acknowledge and status
+     - ``commit_ack_reg``, ``done_toggle_reg``, ``late_flag_reg``,
+       ``active_valid_reg`` (clk_pix) to their four first stages in
+       ``u_ahb``
+     - func
+     - hclk alone would allow 2.5 ns, but one clk_pix period keeps one
+       bound for every crossing.
+     - As for the write pointer.
+   * - crossing: shadow set
+     - 1,106 registers ``shadow_set[*]_reg`` and ``commit_seq[*]_reg``
+       (hclk) to ``u_vars.holding_set[*]_reg`` and
+       ``u_vars.holding_seq[*]_reg``
+     - func
+     - The shadow set and commit number are held while the request is high
+       and loaded only after the synchronized request has risen, so they
+       take the request's bound.
+     - Sign-off crossings (qualified), constrained and sdc; the crossing
+       list.
+   * - crossing: done number
+     - ``done_seq[1:0]`` (clk_pix) to ``u_ahb.returned_seq[1:0]``
+     - func
+     - done_seq changes a cycle before done_toggle and is loaded only when
+       the synchronized toggle has changed.
+     - As for the shadow set.
+   * - crossing: pin resets
+     - ``-from`` rst_pix_n and rst_rx_n, no ``-to`` (the 10 reset pins of
+       the five reset synchronizers they feed)
+     - func
+     - The pins have no clock. They clear the reset synchronizers of every
+       domain asynchronously, and one clk_pix period keeps the release at
+       all of them within a cycle of the pin.
+     - Sign-off crossings (reset) and constrained, which notes the two pins
+       as timed by set_max_delay alone; the crossing list.
+   * - crossing: hresetn copy
+     - ``hresetn_q_reg`` (hclk) to the two reset pins of
+       ``u_h_rst_pix_sync``
+     - func
+     - The clk_pix copy of hresetn starts from an hclk register, so it is
+       bounded like the other crossings.
+     - As for the pin resets.
+   * - case analysis, 1
+     - test_mode
+     - shift
+     - Both clock muxes select clk_pix, and the reset synchronizers ignore
+       their pins.
+     - Mode setting. The scan shift simulation (``make scan-shift``,
+       tests/scan/hdrr_scan_tb.sv) shifts every chain with test_mode and
+       scan_en at 1.
+   * - case analysis, 1
+     - scan_en
+     - shift
+     - Every scan flop takes SI and every clock gate is open. OpenSTA then
+       passes no edge through the gates and leaves the gated registers
+       untimed in its own reports, while sign-off times them.
+     - As for test_mode, and sign-off slack in shift.
+
+Sign-off's exceptions check counts 24 exceptions over the two modes, finds
+a reason and matching paths for each, and finds no blanket exception
+(run 9).
+
+Precedence
+----------
+
+When two exceptions match one path, the timer does not combine them. It
+takes set_false_path over set_max_delay and set_min_delay, and those over
+set_multicycle_path, so a false path that also matches a bounded path
+leaves the bound silently unused on that path (PDVerse STA Mentor Guide,
+"What is the difference between set_false_path/set_max_delay and the more
+surgical set_disable_timing, and how does exception precedence resolve
+conflicts between them?", Short Answer and Technical Explanation; same
+guide, "What is timing-exception precedence, and why can a broad false path
+silently swallow an intended multicycle exception?", Technical
+Explanation). Reading the SDC gives no warning when that happens (same
+guide, "How do you find every timing exception in a design that PrimeTime
+silently ignored because a higher-priority exception overrode it on the same
+path?", Technical Explanation). The guide describes PrimeTime. OpenSTA,
+which the flow and sign-off use, behaved the same way in the check below.
+
+The SDC is written so that no bound meets a stronger exception:
+
+* No clock group is declared, although clk_pix, clk_rx and hclk are
+  asynchronous. An asynchronous group would cut every path between its
+  clocks, the bounded ones too (see the check below).
+* Every false path names only the hold check, with the same -from and -to
+  as its bound. The bound is a max (setup or recovery) requirement, so the
+  two never apply to the same check. No false path uses -through or a clock
+  as its object, so none reaches beyond its own crossing.
+* The only multicycles end at the transmit-lane ports, which no crossing
+  reaches, and a multicycle ranks below a bound anyway.
+* The two disabled pins are clock-mux inputs on the clock network.
+* hdrr_crossings.sdc stops the read when data or a reset of clk_rx reaches
+  clk_pix or hclk, or the reverse, outside a synchronizer, so such a path
+  cannot be left without a bound.
+
+We checked this on run 9's final database and SPEF at SS, in an OpenSTA
+session of its own with the functional SDC. The command::
+
+    report_checks -through [get_pins {u_vars.holding_set[922]_reg/D}] -path_delay max
+
+reports the path from ``shadow_set[922]_reg`` (hclk) in path group
+``path delay``, with the line::
+
+     841.75  841.75   max_delay
+
+and 611.79 ps of slack, the worst crossing of run 9. The same command
+through ``u_eb.g_write_gray_sync[0].u_sync.meta_reg/D`` shows the same line
+and 656.52 ps. With ``-path_delay min`` both give ``No paths found.``, which
+is the hold false path at work. After
+``set_clock_groups -asynchronous -group {clk_pix clk_tx0 clk_tx1 clk_tx2} -group clk_rx -group hclk``
+in the same session, both max reports also give ``No paths found.``, so
+the group takes the bound away. In another session, a full
+``set_false_path -from [get_clocks hclk] -to [get_clocks clk_pix]`` left
+the shadow-set path with ``No paths found.``, while the write pointer, which
+it does not match, kept its 841.75 ps bound.
+
+On each routed database, ``make timing-report`` lists every path of the
+``path delay`` group with the requirement it was timed against, and fails
+if one is timed against other than 841.75 ps or if a kind of crossing has
+no bounded path (runs/timing-report.rst, 1,137 paths in run 9). Its
+self-test plants an asynchronous clock group and sees the report fail.
+
+Proofs and assertions
+---------------------
+
+Sign-off times the exceptions but leaves it to the project to show that a
+multicycle, or a false path inside one clock, is true. In run 9 its
+exceptions check names the two lane multicycles of hdrr_func.sdc as the ones
+that need it. They are covered by the testbench assertion in the table and
+by the argument in Clocking. The assertion runs in zero-delay simulation, so
+it shows that a lane's data and clock leave on the same clk_pix edge, which
+is what makes the same-edge check the right one. How close they stay at the
+pins is left to the timing checks. The repository holds no formal proof.
+
+Every false path in the SDC is a hold false path between two asynchronous
+clocks or from an unclocked reset pin, so none lies inside one clock. No
+multicycle or false path is left without a cover.
+
+Some flow sessions add exceptions of their own, which are not in the SDC,
+the hand-off views or sign-off. With both corners loaded, the repair after
+the clock tree, the repair after global route and the functional ECO
+(flow/scripts/cts_repair.tcl, global_route.tcl and eco.tcl) drop the lane
+checks with ``set_false_path -to`` the lane ports, because a forwarded
+clock's latency mixes the corners. The shift-mode repairs after the tree and
+after global route, the shift ECO and the shift-mode stage report release
+scan_en from case analysis, so that the gated registers are timed, and drop
+the paths from scan_en with ``set_false_path -from``, and so does the hold
+study of scripts/hold_endpoints.tcl in shift. Sign-off and the timing report
+read the SDC alone, without them.
+
 Power grid
 ==========
 
