@@ -686,7 +686,7 @@ crossing row stands for two commands with the same -from and -to,
      - Mode setting. Every bench run ties scan_en to 0.
    * - disable timing
      - the input of the clk_rx mux cell that clk_pix alone reaches
-       (``_85502_/B`` in run 9)
+       (``_85503_/B`` in run 9)
      - func
      - clk_pix never passes the mux in this mode. The case analysis keeps it
        out of timing, but the clock network that check_setup reads ignores
@@ -695,7 +695,7 @@ crossing row stands for two commands with the same -from and -to,
        clocked/func) and constrained (clock/func).
    * - disable timing
      - the input of the hclk mux cell that clk_pix alone reaches
-       (``_85503_/B`` in run 9)
+       (``_85502_/B`` in run 9)
      - func
      - As for the clk_rx mux.
      - As for the clk_rx mux.
