@@ -122,7 +122,7 @@ ci-flow:
 # through every scan chain of the placed (or final) netlist, and on the
 # routed database the clock trees, lanes, SLVT share and bounded crossings.
 .PHONY: own-checks xcheck xcheck-final latency scan-shift
-own-checks: xcheck xcheck-final latency scan-shift check-floorplan timing-report
+own-checks: xcheck xcheck-final latency scan-shift check-floorplan timing-report handoff-sdc-check
 
 xcheck: $(BUILD)/synth.v
 	BUILD_DIR=$(BUILD) scripts/xcheck.sh
@@ -163,3 +163,4 @@ clean:
 include flow/backend.mk
 include flow/reports.mk
 include flow/picture.mk
+include flow/handoff.mk

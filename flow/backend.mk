@@ -147,7 +147,7 @@ $(BUILD)/layout.png: $(BUILD)/final.gds flow/scripts/picture.py
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The whole command, both modes, on the database, GDS and netlist built here,
 # then the project's own checks. Both run even when the first fails.
-signoff: $(BUILD)/final.gds views reports
+signoff: $(BUILD)/final.gds views reports handoff
 	status=0; \
 	$(SIGNOFF) run signoff/hdrr.toml -D build=$(BUILD) -j $(BACKEND_THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -1,0 +1,266 @@
+Hand-off views of run 9
+=======================
+
+``make handoff`` (flow/handoff.mk) collects in build/hdrr/handoff/ what chip
+integration needs from the final database: the GDS (final.gds), the LEF
+abstract, Liberty at SS, TT and FF, the netlist (final.v), the SPEF, a plain
+block SDC for each mode and corner, the pin order as CSV, and the crossing
+and lane skew reports at SS and FF. MANIFEST.tsv names each file with the
+stage and script that made it, its size and SHA-256, and the commit it was
+taken at, marked -dirty when the tree has changes. The views, GDS and timing
+reports are copied from the stages that already make them.
+
+The figures below are from run 9's final database, built at 8a49e8f. We ran
+the scripts (flow/scripts/handoff_sdc.tcl,
+flow/scripts/handoff_sdc_check.tcl, flow/scripts/views.tcl and
+scripts/pin_order.tcl) directly on a snapshot of run 9's build folder, one
+corner a session, the SDC comparison in the same loop as the
+``handoff-sdc-check`` target, and views.tcl on a separate build folder that
+links run 9's final.odb. The make rules were checked with ``make -n`` only,
+so ``make handoff`` and ``make handoff-sdc-check`` themselves were not run,
+and the timing report was not run again: its figures here are those of run
+9's own reports (runs/timing-report.rst).
+
+Block SDC
+---------
+
+The project's SDC finds its crossing and clock-mux objects with OpenSTA's
+graph queries and takes its port budgets from ``at_mean_arrival``, a
+procedure that the sign-off command ships, neither of which a parent's
+timing tool has. flow/scripts/handoff_sdc.tcl reads the final database, the
+SPEF and one mode's SDC at one corner, the SPEF first as sign-off does, and
+records every exception command as it is made, with its objects by full name
+and the comment above it in the project's SDC as its reason. Clocks, port
+delays, drive, load and derates come from OpenSTA's write_sdc, whose
+exceptions are dropped, since they carry no reason. Units are ps and fF, as
+the project's SDC and the kit's Liberty use, and the file says so with
+``set_units``.
+
+``at_mean_arrival`` counts each port budget from the register whose clock
+arrival is nearest the mean arrival of its clock in the session that reads
+the SDC, so the register depends on the corner and the parasitics loaded. A
+plain SDC has to name the register, so there is one file a mode and corner
+(hdrr_func_SS.sdc to hdrr_shift_FF.sdc), and the first lines of each say
+which corner it is for and why. On run 9 the procedure picks these:
+
+=====  =======  ===========================  =============================  ============================
+mode   clock    SS                           TT                             FF
+=====  =======  ===========================  =============================  ============================
+func   clk_pix  committed_set[750]_reg       u_tse.u_mac.rows_2[7]_reg      u_recon.k_partial[142]_reg
+func   clk_rx   rx_word_valid_reg            rx_word_valid_reg              rx_word_valid_reg
+func   hclk     shadow_set[118]_reg          shadow_set[87]_reg             shadow_set[803]_reg
+shift  clk_pix  u_recon.luma_delay[179]_reg  u_tse.u_mac.sum_low_4[4]_reg   green[3]_reg
+=====  =======  ===========================  =============================  ============================
+
+With one plain SDC a mode, written at SS, the check failed in shift at FF,
+where the SS register arrives 0.42 ps later than the FF pick and the worst
+setup path (u_ahb.index[0]_reg to hrdata[5]) read +2,427.776 ps against
++2,427.351 ps. Picking across corners in one session failed func hold at SS
+instead, so neither way serves every corner with one file.
+
+The func SDC holds 26 exception commands: two case analyses, two disabled
+clock-mux inputs, six lane multicycles (setup and hold for each lane), and
+eight ``set_max_delay -ignore_clock_latency`` bounds, each with its
+``set_false_path -hold``. The shift SDC holds its two case analyses. OpenSTA
+merges the three lanes' multicycles into one setup and one hold exception,
+so it holds 22 exceptions in func for either SDC, and 24 over both modes,
+the count sign-off gives.
+
+flow/scripts/handoff_sdc_check.tcl reads one SDC into a fresh session with
+the hand-off netlist, the SPEF and the kit's Liberty of one corner (and the
+kit's LEF, which OpenROAD needs to link a netlist), no database. The
+project's SDC is read in one session and that corner's plain SDC in
+another, at SS, TT and FF in both modes. The check compares worst setup and
+hold slack (0.1 ps allowed), the count of each kind of exception, and the
+exceptions themselves as OpenSTA writes them back. Any warning while either
+SDC is read, a command or query outside plain SDC, or a plain SDC whose
+first line names another corner fails it as well. Slack in ps:
+
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+mode   corner  setup, project  setup, plain    hold, project    hold, plain     exceptions  result
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+func   SS      +4.219          +4.219          +15.138          +15.138         22, 22      pass
+func   TT      +11.498         +11.498         +7.239           +7.239          22, 22      pass
+func   FF      +14.091         +14.091         +0.307           +0.307          22, 22      pass
+shift  SS      +1,840.760      +1,840.760      +27.791          +27.791         2, 2        pass
+shift  TT      +2,211.548      +2,211.548      +12.606          +12.606         2, 2        pass
+shift  FF      +2,427.351      +2,427.351      +2.931           +2.931          2, 2        pass
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+
+The 22 func exceptions are 8 false paths, 2 multicycles, 8 maximum delays,
+2 case analyses and 2 disabled pins, and each was the same in both SDCs at
+every corner. No session gave a warning.
+
+The check was seen to fail on planted inputs. Given the shift SDC of SS at
+FF, it failed twice, and once more with only the first line changed to FF::
+
+    FAIL: as_is.sdc is written for SS, not FF
+    FAIL: setup_wns_ps 2427.776, project SDC 2427.351
+    handoff sdc check FF as_is.sdc: 2 failed
+
+Earlier, on the single func SDC, deleting the commit request's
+``set_false_path -hold`` gave::
+
+    FAIL: hold_wns_ps -14.050, project SDC 15.138
+    FAIL: exceptions 21, project SDC 22
+    FAIL: set_false_path 7, project SDC 8
+    FAIL: exception of the project SDC missing: set_false_path -hold ...
+
+With one disabled pin misspelled and a get_fanout query added, it gave six
+failures, among them the two STA warnings and ``uses get_fanout in
+set_input_delay``. A missing SPEF stops it before the kit is read. The
+generator stopped on a copy of the project's SDC with the reason above one
+false path removed (``no reason above or after line 124``), on one with a
+``set_max_fanout`` (``write_sdc gave set_max_fanout, which the plain SDC
+does not take``), on one whose first line gave other units, and on a missing
+database.
+
+Views
+-----
+
+Two faults of run 9's views were found by reading them, and
+flow/scripts/views.tcl now corrects both. We ran it on a separate build
+folder holding a link to run 9's final.odb, one corner a session. Its
+netlist, SPEF (apart from its date line) and every Liberty pin but clk_tx0
+to clk_tx2 came out as in run 9.
+
+In the Liberty models the lane clock pins had arcs related to themselves,
+while the lane data pins are related to clk_pix. The SDC generates clk_tx0
+to clk_tx2 on those output ports, so OpenSTA's model writer found at each
+port only the arrival of its own generated clock and related the arcs to
+that clock's pin. A parent reads those arcs as timing groups from an output
+and drops them, so its lane clocks have no path from clk_pix. views.tcl now
+deletes the three generated clocks before the model is written, and the
+clk_pix tree then reaches the ports. The writer also gives each clock arc
+both output transitions, and fills in the one that no path makes with a
+meaningless delay, which a parent's generated clock would take as its
+latency. The tables of those transitions are taken out, guided by the
+arrivals that OpenSTA reports at each port for each clk_pix edge, and the
+script stops when clk_pix does not reach a port on both edges (as it did at
+TT with the deletion left out). Before and after, at SS (first of seven load
+points)::
+
+    pin("clk_tx0") {
+      timing() {
+        related_pin : "clk_tx0";
+        timing_type : falling_edge;
+        cell_rise(template_1) { values("-418.07349,...
+        cell_fall(template_1) { values("408.55576,...
+      timing() {
+        related_pin : "clk_tx0";
+        timing_type : rising_edge;
+        cell_rise(template_1) { values("379.38617,...
+        cell_fall(template_1) { values("-143.12291,...
+
+    pin("clk_tx0") {
+      timing() {
+        related_pin : "clk_pix";
+        timing_type : rising_edge;
+        cell_rise(template_1) { values("379.38617,...
+      timing() {
+        related_pin : "clk_pix";
+        timing_type : falling_edge;
+        cell_fall(template_1) { values("408.55582,...
+
+We timed lane 0 in a small parent with OpenSTA from the model alone:
+clk_pix on a port, clk_tx0 generated from it on the parent's clk_tx0
+port, and the block's own lane budget (output delay -35 and 35 ps, 10 ps
+setup and 8 ps hold uncertainty, multicycle 0 and -1), with no derate.
+With run 9's models OpenSTA warned ``generated clock clk_tx0 source pin
+clk_tx0 missing paths from master clock clk_pix`` and timed the lane
+against a clock with no latency. With the new models the lane clock's
+latency comes through the model (380.76 ps at SS with 4 fF).
+
+======  ===================  ===================
+corner  run 9 model (ps)     new model (ps)
+        setup, hold          setup, hold
+======  ===================  ===================
+SS      -364.552, +410.989   +16.206, +30.232
+TT      -266.163, +314.909   +19.962, +28.784
+FF      -213.134, +261.083   +20.360, +27.590
+======  ===================  ===================
+
+The model has no common clock path, so a parent that derates the model's
+arcs for OCV loses the common-path credit that the block's own timing
+takes. The lane figures under `Crossing and lane reports`_ below stay the
+reference for the 35 ps window.
+
+The abstract's cover obstructions on M1 to M7 ended at x = 189.27 um. With
+-bloat_occupied_layers, write_abstract_lef obstructs each occupied layer
+with the bounding box of the block's shapes, not with the die. Pins reach
+the die edge on the west, north and south, but no pin, wire or cell lies
+in the 2.16 um margin east of the core, so the box stopped at the core's
+east edge. views.tcl now widens each obstruction to the die::
+
+    LAYER M1 ;
+     RECT  0 0 189.27 119.61 ;
+
+    LAYER M1 ;
+     RECT  0 0 191.43 119.61 ;
+
+The pins and the rest of the abstract are as in run 9. The cover still lies
+over the edge pins, as the writer makes it. In a parent of 260 x 200 um with
+the block at (30, 30) um and 30 nets to its pins on all three edges,
+OpenROAD's ``pin_access`` on M2 to M7 completed all 201 of the block's pins
+with the new abstract as with run 9's, and the detailed route of those nets
+ended with no violation with either. We also tried cutting each
+obstruction back from every pin shape by the layer's minimum spacing, which
+left no access point for clk_pix (``[ERROR DRT-0073] No access point for
+u_hdrr/clk_pix``), so that version was dropped.
+
+Pin order
+---------
+
+scripts/pin_order.tcl lists every signal port of the final database with
+its edge, layer, position and interface group, the north edge west to east,
+then rst_rx_n on the west edge and the south edge west to east. It stops
+unless the north edge carries the input lane, the three transmit lanes and
+the AHB-Lite ports in that order, each group in one piece. On run 9 it finds
+199 ports, 178 of them on the north edge, and writes doc/pin_order.rst and
+pin_order.csv. ``make handoff`` fails when the committed doc/pin_order.rst
+differs from the table of the database. The script stopped as it should on
+a floorplan database with the hclk and clk_tx0 pins swapped.
+
+Crossing and lane reports
+-------------------------
+
+The hand-off splits each corner's timing report (scripts/timing_report.tcl)
+into a list of the bounded crossing paths, each with the requirement it was
+timed against, and the lane skew figures. In run 9 all 1,137 crossing paths
+were timed against the 841.75 ps bound at both corners.
+
+===================  =====  ===============  ===============
+from, to             paths  worst slack SS   worst slack FF
+===================  =====  ===============  ===============
+clk_rx, clk_pix      6      +656.5           +750.7
+clk_pix, clk_rx      6      +687.2           +766.3
+hclk, clk_pix        1,109  +611.8           +736.9
+clk_pix, hclk        6      +618.1           +734.1
+rst_pix_n, rst_rx_n  10     +621.0           +731.7
+===================  =====  ===============  ===============
+
+The input lane is measured at its 33 capture registers, and each transmit
+lane as the offset of every bit from its forwarded clock at the pins, late
+against late and early against early. Figures in ps.
+
+=======================================  ===========  ===========
+figure                                   SS           FF
+=======================================  ===========  ===========
+input lane clock insertion, least, most  91.4, 96.1   49.7, 54.5
+input lane setup slack spread            12.8         7.0
+input lane hold slack spread             9.8          6.9
+lane 0 offset, least and most            3.6, 9.2     0.4, 4.9
+lane 1 offset, least and most            2.2, 7.6     -0.1, 3.9
+lane 2 offset, least and most            4.0, 9.0     0.5, 4.5
+lane 0 setup and hold slack              +4.2, +19.0  +14.1, +21.4
+lane 1 setup and hold slack              +6.0, +17.9  +15.2, +21.0
+lane 2 setup and hold slack              +4.7, +19.7  +14.6, +21.5
+=======================================  ===========  ===========
+
+Not checked
+-----------
+
+The plain SDC and the views were read by OpenROAD and OpenSTA only, not by
+another vendor's tool. The parent tests covered lane 0, pin access and a
+route of 30 nets, not a parent's full timing. The crossing and lane figures
+were not measured again for the hand-off.
