@@ -164,3 +164,4 @@ include flow/backend.mk
 include flow/reports.mk
 include flow/picture.mk
 include flow/handoff.mk
+include flow/review.mk

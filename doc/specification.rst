@@ -502,7 +502,8 @@ Clock gating and test
 
 Every register group that has a load enable is clocked through a clock gate
 whose enable is the load enable OR the domain's reset, so a gated group still
-sees its synchronous reset. The gate's test enable is scan_en.
+sees its synchronous reset, apart from four small groups listed under
+Ungated registers. The gate's test enable is scan_en.
 
 In the shift mode test_mode and scan_en are 1, and the clock multiplexers on
 clk_rx and hclk select clk_pix, so every register runs from the clk_pix pin
@@ -512,6 +513,46 @@ ends on a synchronizer's first stage.
 
 Groups that hold data only (the holding, committed and active variable sets)
 have no reset, so their gates open on the load alone.
+
+Ungated registers
+-----------------
+
+About half of the flip-flops are clocked through a clock gate (4,671 of
+9,123 in run 9, behind 101 gates), nearly all of them in the variable sets
+and the table synthesis engine. The others run on the plain clock of their
+domain, for the reasons below. ``make clock-gating`` counts them on the
+final database.
+
+=================================  =========  ==================================================
+group                              registers  reason
+=================================  =========  ==================================================
+pixel path, cycles 3 to 30 (luma,  2,909      no enable: every word, blanking included, moves
+chroma, reconstruction, lanes)                one stage a cycle and the pipeline never stalls
+capture registers at the input     34         the pins are taken on every clk_rx edge
+pins
+buffer output word and read-side   36         a word or a blank word leaves every cycle
+control
+engine divider and multiply-add    1,227      no valid bits: the schedule takes each result at
+pipelines                                     a fixed cycle, and with the engine idle their
+                                              operands stay constant
+engine sequencer, schedule         111        change every cycle while the engine runs
+decodes, memory controls
+engine point counts and            39         recomputed every cycle from the committed set
+saturation end values
+AHB data phase and address index   14         decoded every hclk cycle
+handshake, sequence and swap       27         one to three bits each, where a gate costs more
+state                                         than the multiplexer it replaces
+synchronizers and reset copies     55         they sample the other domain on every edge, and
+                                              the reset synchronizers have asynchronous set
+                                              and clear
+=================================  =========  ==================================================
+
+Blanking takes 16% of the clk_pix cycles, so a gate on DE could stop the
+pipeline's clock for at most that share. Four small groups that load on an
+enable keep it in a multiplexer instead of a gate: the sequence numbers
+(8 bits), the window count (3), the AHB address index (7) and the engine's
+gather count (2). They fall short of the rule above, and the RTL is frozen,
+so they stay as they are.
 
 Size
 ====

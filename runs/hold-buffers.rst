@@ -1,0 +1,181 @@
+Hold buffers of run 9 and the scan-input hold requirement
+=========================================================
+
+Run 9's final database (built at 8a49e8f) has 7,952 hold buffers, 13% of
+its 60,504 placed cells. All are BUFx2_ASAP7_75t_R, inserted by
+``repair_timing -hold -hold_margin 10`` and named holdN, with N counting on
+from one repair to the next. The stage logs and the names in each
+checkpoint give their origin:
+
+=================================  =======  ===================  =============================
+stage                              buffers  names                timing
+=================================  =======  ===================  =============================
+tree repair (cts_repair.tcl)       6,020    hold5999-hold12018   func, SS and FF, placement
+shift repair (cts_shift.tcl)       1,520    hold12019-hold13538  shift, SS and FF, placement
+global route (global_route.tcl)    412      hold13539-hold13950  func, SS and FF, global route
+=================================  =======  ===================  =============================
+
+::
+
+    cts_repair.log:   [INFO RSZ-0032] Inserted 6020 hold buffers.
+    cts_shift.log:    [INFO RSZ-0032] Inserted 1520 hold buffers.
+    global_route.log: [INFO RSZ-0032] Inserted 412 hold buffers.
+
+``make hold-buffers`` runs scripts/hold_buffers.tcl on the final database
+with the SPEF of ``make views``, at FF, once in func and once in shift mode.
+For this record we ran the script the same way by hand on a snapshot of
+run 9's build folder, and checked the make rule with ``make -n`` only. The
+figures below come from those two sessions.
+
+Where the buffers go
+--------------------
+
+For each buffer the script collects the timing endpoints in its fanout,
+through any logic after it, and sorts them into scan inputs (SI of the
+SDFH flops), macro inputs (fakeram and fakeregfile pins), output ports and
+the rest (D of the flops and ENA of the clock gates). A buffer whose fanout
+holds one class counts for it. A buffer that reaches several classes is
+listed under all of them, and then given to the class of the endpoint with
+the least hold slack in the session, the one it most likely serves. The
+split by stage was taken once from the name ranges above and is not part of
+the script.
+
+===================================  =======  ====  =====  ======
+endpoint classes reached             buffers  tree  shift  global
+                                                           route
+===================================  =======  ====  =====  ======
+scan inputs only                     3,475    3204  22     249
+macro inputs only                    538      509   0      29
+output ports only                    0        0     0      0
+other (D, ENA) only                  1,112    517   559    36
+scan inputs and other                1,424    1371  6      47
+scan and macro inputs                85       72    0      13
+scan and macro inputs and other      69       59    0      10
+macro inputs and other               316      288   0      28
+other and output ports               931      0     931    0
+other, output ports and scan inputs  2        0     2      0
+total                                7,952    6020  1520   412
+===================================  =======  ====  =====  ======
+
+With each shared buffer given to its endpoint of least slack:
+
+=================  ==========  ===========
+class              func at FF  shift at FF
+=================  ==========  ===========
+scan inputs        4,744       4,743
+macro inputs       981         981
+output ports       931         0
+other              1,296       2,228
+=================  ==========  ===========
+
+So about 60% of the hold buffers serve scan inputs, not nearly all. The
+shift repair's 1,520 buffers are almost all on functional paths that run
+from one clock in shift mode only: 1,445 of them reach the D pins of the
+holding set behind the shadow registers, and 933 the hrdata ports through
+the read-data multiplexer. In func mode the shadow-to-holding crossing has
+a false path for hold, so the 931 shared buffers count for the hrdata
+ports there. The macro inputs take 981, because the
+macro views give a library hold time of 50 ps (for example at the
+forward-curve macro's wd_in). Those views are typical only, so that figure
+is an estimate.
+
+What sets the scan-input hold requirement
+-----------------------------------------
+
+For each of the 9,111 SI pins the script takes the worst hold path and
+splits the requirement, counted from the launch flop's clock pin, into the
+Liberty hold time of the SI pin, the clock skew (capture arrival less
+launch arrival less the reconvergence pessimism) and the uncertainty of
+8 ps. The path delay without buffers is the arrival at SI less the launch
+clock arrival less the hold buffers' own cell delays. The wires between the
+buffers stay in it, so it is an estimate. Eight SI pins are fed by the
+scan_in ports and have no launch flop, so they are left out of the skew.
+
+At FF in func mode (min / median / max, ps):
+
+===========================  ===================  ===================  ===================
+figure                       all 9,111            with hold buffers    failing without
+                                                  3,361                buffers 1,627
+===========================  ===================  ===================  ===================
+SI hold time (Liberty)       -2.2 / 5.3 / 8.4     2.5 / 5.6 / 8.4      2.5 / 5.8 / 8.4
+clock skew with CRPR         -35.8 / 3.9 / 50.2   2.2 / 15.5 / 50.2    12.2 / 24.5 / 50.2
+hold requirement             -21.2 / 17.1 / 65.2  15.9 / 29.0 / 65.2   26.5 / 38.3 / 65.2
+path delay without buffers   25.3 / 30.2 / 66.2   25.3 / 28.5 / 61.8   25.3 / 27.9 / 53.7
+hold buffer delay            0 / 0 / 82.4         13.5 / 15.5 / 82.4   13.7 / 25.9 / 82.4
+slack                        0.4 / 17.2 / 112.9   0.4 / 18.7 / 63.7    0.4 / 15.2 / 50.4
+===========================  ===================  ===================  ===================
+
+Shift mode gives the same figures within 0.2 ps, apart from the slack of
+the scan_in port paths (least -2.9 ps, from scan_in[7] into
+shadow_set[862]_reg, as in route.rst). Without their buffers 1,627 SI pins
+would fail hold at FF (1,525 on clk_pix chains, 7 on clk_rx and 95 on hclk
+in func), and 3,394 would be under the repair's 10 ps margin.
+
+The SI hold time is small (6 ps at the median) and so is the uncertainty.
+Together they stay under the 25 to 30 ps of clock-to-QN and wire, so two
+neighbours on one clock leaf need no buffer. The clock skew between chain
+neighbours decides it. 3,823 of the 9,103 flop-to-flop links have launch
+and capture on one clock leaf, and none of them has a hold buffer. Every
+buffered link joins two leaves. Of the 1,622 links that would fail, 583
+join a flop behind a clock gate to one that is not, and the other 1,039
+join two leaves that are both ungated or both gated. The chains are
+stitched by location alone, so a link often crosses from an early leaf to a
+late one. The worst links without their buffers::
+
+    least slack without buffers (ps): endpoint, launch, hold, skew, unbuffered delay, buffer delay, buffers
+      -36.5 u_pix_rst_rx_2ff.meta_reg/SI rx_word[32]_reg/CLK 7.4 49.7 28.7 64.5 5
+      -34.8 u_eb.u_buf.waddr[4]_reg/SI rx_word[14]_reg/CLK 4.1 50.2 27.5 81.8 7
+      -34.6 chroma_tse_wdata[43]_reg/SI u_tse.u_div.bits[130]_reg/CLK 7.2 47.9 28.5 59.2 5
+      -34.0 chroma_tse_wdata[29]_reg/SI u_tse.advance_line[2]_reg/CLK 7.2 48.4 29.6 59.8 5
+
+The first two launch from the input-lane capture registers, which hang on
+their own leaf straight off the clk_rx multiplexer, into flops on the gated
+or main clk_rx tree about 50 ps later. The report of the link with the most
+buffer delay shows the same pattern (func, FF)::
+
+      20.6   40.4 ^ clk_rx_capture_buffer/Y (BUFx12_ASAP7_75t_L)
+       3.1   43.5 ^ rx_word[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+      27.7   71.2 v rx_word[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+      13.0   84.2 v hold13710/Y (BUFx2_ASAP7_75t_R)
+      ...
+      12.7  153.9 v hold6425/Y (BUFx2_ASAP7_75t_R)
+       0.1  154.0 v u_eb.u_buf.waddr[1]_reg/SI (SDFHx1_ASAP7_75t_L)
+            154.0   data arrival time
+      ...
+      14.0   67.5 ^ u_eb.u_write_ptr_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+      15.4   82.9 ^ clkbuf_0_u_eb.u_write_ptr_gate.gclk/Y (BUFx16f_ASAP7_75t_L)
+      12.9   95.9 ^ clkbuf_1_0__f_u_eb.u_write_ptr_gate.gclk/Y (BUFx16f_ASAP7_75t_L)
+       0.6   96.4 ^ u_eb.u_buf.waddr[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       8.0  104.4   clock uncertainty
+      -4.3  100.1   clock reconvergence pessimism
+       4.1  104.2   library hold time
+            104.2   data required time
+      ...
+             49.8   slack (MET)
+
+The scan-input hold requirement is therefore set by the clock skew between
+chain neighbours on different leaves, with the SI hold time and the
+uncertainty adding about 14 ps. The flops of final.v hang on 636 distinct
+clock nets, so a chain order that kept each leaf's flops together would
+change leaf at about 630 links instead of today's 5,280, and only those
+links could need buffers. This record changes nothing in the design.
+
+What was not checked
+--------------------
+
+The figures above are read at FF, the corner that decides. One func session
+at SS gave 1,007 SI pins that would fail without their buffers, with skews
+up to 86.4 ps against an unbuffered delay of 48.8 to 143.9 ps. Some links
+carry more buffer delay than either corner needs (the link above keeps
+49.8 ps at FF), and we did not find out why. Their buffers were inserted on
+placement or global-route parasitics. The path delay without buffers keeps
+the buffers' wires and the SI slew that they give, so the count of 1,627 is
+an estimate. The global-route stage has since moved to a 15 ps margin and a
+shift-mode pass, which run 9 did not have.
+
+The script stops with an error on a missing database or SPEF, an unknown
+mode, a database without hold buffers, an SI pin without a hold path, or a
+report whose uncertainty or pessimism it cannot read or match. On run 9's
+4_1_cts.odb, before any hold repair::
+
+    Error: hold_buffers.tcl, 73 .../4_1_cts.odb has no hold buffers (cells named holdN)
