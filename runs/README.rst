@@ -20,6 +20,7 @@ cause and fix for each.
 7   scan stitch fix, run 5 again     place     -59.8     -3,107     --      --       --    7,704     scan-shift.rst
 8   run 6 to detailed route          final     +4.0      0          -9.3    0        0     8,500     route.rst
 9   run 7, shift-mode tree, ECO      final     +4.2      0          +0.3    0        0     8,649     route.rst
+10  from empty, hold margin 15 ps    final     +3.9      0          +0.3    0        0     8,891     clean-build.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -35,3 +36,9 @@ one corner a session. Row 8 also missed hold in shift mode by 498 ps, which
 led to the tree changes in clock_tree.rst. Row 9 is the committed flow from
 run 7's placement: tree, repair, global and detailed route, the threshold
 ECO, the GDS and the whole sign-off (route.rst).
+
+Row 10 is one ``make signoff`` from an empty build folder at 9abd073, with
+the hold repair after global route at 15 ps in both modes and every session
+reading its parasitics before its SDC (hold-margin.rst). It reproduced run
+9's checkpoints up to the clock tree byte for byte and signed off
+(clean-build.rst).

@@ -9,63 +9,85 @@ buffer while the pixel path reads the other half. The block is one flat
 level in ASAP7, with six SRAM macros, taken from SystemVerilog to GDS by our
 own Yosys and OpenROAD scripts.
 
-![routed hdrr](runs/layout.png)
+![hdrr placement by unit](runs/units.png)
 
-The picture shows the routing layers M2 to M7 of the final database (run 9
-in runs/README.rst): the four table macros on the south edge with their read
-channels, the forward-curve macro in the south-east corner and the register
-file in the north-west corner under the input pins.
+The picture shows the final placement of run 10 (runs/README.rst), drawn by
+flow/scripts/unit_picture.py (`make unit-picture`): the four table SRAMs on
+the south edge with their keep-outs and read channels, the forward-curve
+SRAM in the south-east corner, the elastic buffer's register file in the
+north-west corner under the input pins, each unit's cells in its own colour
+and the pin groups on the north and south edges. runs/layout.png shows the
+routing layers M2 to M7 of the same database.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. The
-routed figures come from run 9 (runs/README.rst), built by `make signoff`
-at 8a49e8f, with sign-off's own extraction for slack, clocks, power and
-drop, and our timing report (`make timing-report`) for the rest. Figures
-that rest on the SRAM and register-file models, which have typical views
-only, are estimates.
+routed figures come from run 10 (runs/README.rst), one `make signoff` from
+a clean checkout and an empty build folder at 9abd073, with sign-off's own
+extraction for slack, clocks, power and drop, and our timing report (`make
+timing-report`) for the rest. Figures that rest on the SRAM and
+register-file models, which have typical views only, are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput (bench_pixels_per_clock) | at least 1 | 1 | sign-off bench, goals |
 | table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | sign-off bench, goals |
 | latency, buffer read to pins | at most 36 | 30 cycles, 32 words measured | `make latency` |
-| setup, every mode and corner | at least 0 | func +4.2 ps at SS (tx0_data[14] output), shift +1,842 ps | sign-off slack |
-| hold, every mode and corner | at least 0 | func +0.3 ps at FF (write data into the forward-curve macro), shift +0.3 ps at FF, +15.8 ps at SS | sign-off slack |
-| clk_pix skew and insertion | 80 ps, 350 ps | 56.0 ps, 331.3 ps latest (298.4 ps mean) | timing report, SS |
-| capture-clock insertion, input lane | at most 150 ps | 96.1 ps | timing report, SS |
-| capture slack spread, input lane | at most 30 ps | 12.8 ps (SS), 7.0 ps (FF) | timing report |
-| output lanes within 35 ps of their clock | setup and hold slack at least 0 | worst +4.2 ps setup (tx0, SS), +17.9 ps hold (tx1, SS); bit spread 4.9 to 5.7 ps | timing report |
-| crossings | bounded at 841.75 ps, no clock group | 1,137 paths, each timed against 841.75 ps, worst slack +611.8 ps | timing report, sign-off crossings |
-| SLVT share | at most 25% | 4 of 60,510 cells (0.01%) | timing report |
+| setup, every mode and corner | at least 0 | func +3.9 ps at SS (u_tse.knot_x[9]), shift +1,829.9 ps | sign-off slack |
+| hold, every mode and corner | at least 0 | func +2.4 ps at FF, shift +0.3 ps at FF (scan_in[7]), +12.2 ps at SS | sign-off slack |
+| clk_pix skew and insertion | 80 ps, 350 ps | 55.0 ps, 331.3 ps latest | timing report, SS |
+| capture-clock insertion, input lane | at most 150 ps | 95.7 ps | timing report, SS |
+| capture slack spread, input lane | at most 30 ps | **34.2 ps (SS), missed**, 15.2 ps (FF); pending, see Status | timing report |
+| output lanes within 35 ps of their clock | setup and hold slack at least 0 | worst +4.3 ps setup (tx0, SS), +17.6 ps hold (tx1, SS); bit spread 5.1 to 5.7 ps | timing report |
+| crossings | bounded at 841.75 ps, no clock group | 1,137 paths, each timed against 841.75 ps, worst slack +588.9 ps | timing report, sign-off crossings |
+| SLVT share | at most 25% | 0 of 63,827 cells | timing report |
 | static IR drop | 2% per rail | 1.26% (7.9 mV) on VDD and VSS | sign-off ir |
-| power | none | 63.9 mW at SS on the workload, 47.2 mW of it in the macros at 4 mW each given | sign-off power |
-| cells | about 50,000 (ceiling 100,000) | 50,950 synthesized (48,971 without buffers and ties), 60,504 placed after 7,952 hold buffers and 365 clock buffers | sign-off size, placement |
-| utilization | 52% at the floorplan | 52.00% after the scan swap, 57.2% routed | check-floorplan, sign-off placement |
-| outline | 1.6:1, long edge north | die 191.4 x 119.6 um | check-floorplan |
+| power | none | 64.0 mW at SS on the workload, 47.2 mW of it in the six macros: 23.2 mW from their Liberty views and the given 4 mW each (24.0 mW) | sign-off power, runs/power.rst |
+| cells | about 50,000 (ceiling 100,000) | 50,950 synthesized (48,971 without buffers and ties), 63,821 placed with 11,269 hold buffers | sign-off size, placement |
+| utilization | 52% at the floorplan | 52.00% after the scan swap, 58.3% routed | check-floorplan, sign-off placement |
+| outline | 1.6:1, long edge north; die at most 23,100 um2 | die 191.43 x 119.61 um, 22,896.9 um2 | check-floorplan, sign-off goals |
 | function coverage | 90% lines and branches | 100% of 1,065 lines, 313 of 314 branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 caught | sign-off mutants |
+| clock gating | throughout | 4,671 of 9,123 registers (51.2%) behind 101 gates; each ungated group and its reason in the specification (Ungated registers) | `make clock-gating`, run 9 |
 
 ## Status
 
-The block is routed, with 0 overflow and 0 router violations, and the whole
-sign-off runs on its final database and GDS in the func and shift modes at
-SS, TT and FF. That run ended in SIGNOFF PASS: 28 checks passed, and
-frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
-record had nothing to judge. The run wrote runs/signoff.csv with
-`--record`, so the next run compares its figures with it. hdrr is the only
+Run 10 is not signed off, because one of our own scripts failed. One `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone at 9abd073, with build/
+linked to an empty folder, built every stage from synthesis to GDS, ran the
+whole sign-off in the func and shift modes at SS, TT and FF and ended in
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge), with the outline goal met. It took 4 hours 22
+minutes to the verdict, 2 hours 39 minutes of it in the detailed route
+(runs/clean-build.rst), and its checkpoints up to the clock tree came out
+byte-identical to run 9's. Of the own scripts that followed, the floorplan,
+four-state, latency and scan-shift checks passed, and `make timing-report`
+failed at SS: the input lane's setup slack spreads over 34.2 ps against at
+most 30 (12.8 ps in run 9). The shift-mode hold repair after global route,
+new in this run, put a buffer on 23 of the lane's 33 capture paths.
+signoff/pending lists the miss. The next commit leaves the lane out of that
+repair, and the block counts as signed off only after the next `make
+signoff` from empty passes with every own script. Run 9, at 8a49e8f, had
+passed both. runs/signoff.csv holds run 10's figures. hdrr is the only
 level, so no flat timing across levels is needed.
 
+Hold is repaired to 15 ps on global-route parasitics in both modes, a
+margin derived in the specification (Hold margins) from the slack that
+routing took in run 9, and every flow session reads its parasitics before
+its SDC, as sign-off does, so our reports and sign-off count the port
+budgets from the same register (runs/hold-margin.rst). The repair costs
+3,317 more hold buffers than run 9. Of run 9's 7,952 hold buffers about 60%
+serve scan inputs, where the clock skew between chain neighbours on
+different clock leaves sets the requirement (runs/hold-buffers.rst).
+
 What the sign-off does not cover, as its notes say: its DRC deck ran on 48 of
-the die's 240 windows, and 35,360 markers in 16 rules that stock blocks
+the die's 240 windows, and 35,689 markers in rules that stock blocks
 break too are not judged; ASAP7 has no LVS deck, so the GDS's metal and vias
 were traced to the cells' pins without device extraction; the SRAM and
 register-file macros are black boxes with typical timing views and a given
-4 mW each, so their paths, power and drop are estimates; the IR drop is
-static, fed at the 17 VDD and 18 VSS pin shapes on M7. Our own shift-mode
-stage report at FF reads -2.9 ps of hold on scan_in[7] into the hclk chain,
-where sign-off, which counts the input budget from a port register's
-arrival, reads +1.1 ps (runs/route.rst).
+4 mW each on top of their Liberty power, so their paths, power and drop are
+estimates; the IR drop is static, fed at the 17 VDD and 18 VSS pin shapes
+on M7.
 
 The RTL is frozen at ddac591, the last commit that changed rtl/, and every
 sign-off check of the function and logic groups passed on it (bench, gate
@@ -75,13 +97,13 @@ a review or a failing test.
 
 Our own scripts cover what the command does not measure:
 
-| check | command | result on run 9 |
+| check | command | result on run 10 |
 |---|---|---|
 | floorplan, pins, macros, layers, chains | `make check-floorplan` | 58 of 58 pass |
 | four-state run after each reset, RTL, synthesized and final netlist | `make xcheck xcheck-final` | pass |
 | latency from buffer read to pins | `make latency` | 30 cycles for all 32 marked words |
 | scan shift through every chain of the final netlist | `make scan-shift` | 8 of 8 chains pass (6 x 1,319 on clk_pix, 59 on clk_rx, 1,138 on hclk) |
-| clk_pix skew and insertion, capture insertion and spread, lane skew at SS and FF, SLVT share, crossing report | `make timing-report` | pass at SS and FF |
+| clk_pix skew and insertion, capture insertion and spread, lane skew at SS and FF, SLVT share, crossing report | `make timing-report` | FF passes; SS fails on the input lane's setup slack spread (34.2 ps against 30) |
 
 Each was seen to fail once on a planted fault (a swapped pin, a reset
 removed, an extra pipeline stage, a broken chain link, and for the timing
@@ -89,14 +111,30 @@ report each limit tightened below its figure, a netlist made SLVT, a reset
 bound of 50 ps and an asynchronous clock group, by `make
 timing-report-selftest`).
 
-One mutant survives the bench: `phase == TABLES` stuck at 0 in
-rtl/hdrr_tse.sv sends the engine, after its last phase, to an unused phase
-code instead of idle. Every decode compares the phase with one of the four
-working phases, so that code acts as idle, and the next start pulse clears
-it. A per-cycle record of every macro pin and lane output was the same with
-and without the mutant in the workload, extremes and commits runs. The
-command could not prove it harmless within its time, so it stays listed
-here as a survivor that no test can reach.
+Open:
+
+* The hand-off (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, a plain block SDC for each mode and corner, pin order, crossing and
+  lane reports) and its SDC check were developed on run 9's database
+  (runs/handoff.rst) after run 10 had started, and `make signoff` builds
+  them from the next run on. Release 1.0 waits for one `make signoff` from
+  empty at the release commit.
+* Four small register groups with a load enable (20 bits) keep it in a
+  multiplexer instead of a clock gate, against the specification's rule,
+  and the RTL is frozen (specification, Ungated registers).
+* Hold takes 11,269 buffers, 18% of the placed cells. A scan order that
+  keeps each clock leaf's flops together would need fewer, and was not
+  tried.
+* One mutant survives the bench: `phase == TABLES` stuck at 0 in
+  rtl/hdrr_tse.sv sends the engine, after its last phase, to an unused
+  phase code instead of idle. Every decode compares the phase with one of
+  the four working phases, so that code acts as idle, and the next start
+  pulse clears it. A per-cycle record of every macro pin and lane output was
+  the same with and without the mutant in the workload, extremes and
+  commits runs. The command could not prove it harmless within its time, so
+  it stays listed here as a survivor that no test can reach.
+* The lane-output multicycle rests on a testbench assertion and the timing
+  argument in the specification, not on a formal proof.
 
 ## Layout of the repository
 
@@ -109,7 +147,7 @@ here as a survivor that no test can reach.
 | flow/ | synthesis and layout scripts, one per stage, and the SDC for each mode |
 | scripts/ | own checks that the sign-off command does not make |
 | signoff/ | the sign-off configuration, the locked limits and the list of open items |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes with the generated pin order, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -132,11 +170,15 @@ through global placement (which stops on an unconstrained endpoint, an SDC
 object that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan checks, and `signoff run --early` on the placed database.
 
-`make place` builds up to placement, `make gds` to the GDS and `make views`
-the hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and
-the SDC) in build/hdrr/views/. `make signoff` builds everything that is
-missing or whose inputs changed, runs the whole sign-off and then our own
-scripts; `make signoff SIGNOFF_FLAGS=--record` also writes
-runs/signoff.csv. build/ holds every result. On 15 cores the detailed route
-takes about 2 hours 10 minutes at 8 threads and the sign-off about 25
-minutes.
+`make place` builds up to placement, `make gds` to the GDS and `make
+handoff` the hand-off for chip integration in build/hdrr/handoff/ (GDS, LEF
+abstract, Liberty at SS, TT and FF, netlist, SPEF, a plain block SDC for
+each mode and corner, the pin order and the crossing and lane reports, with
+a manifest), which doc/integration.rst describes. `make signoff` builds
+everything that is missing or whose inputs changed, runs the whole sign-off
+and then our own scripts; `make signoff SIGNOFF_FLAGS=--record` also writes
+runs/signoff.csv. `make reports`, `make hold-buffers`, `make clock-gating`
+and `make unit-picture` write the stage reports, the hold-loss and
+hold-buffer counts, the clock-gating share and the placement picture.
+build/ holds every result. On 15 cores the detailed route takes about 2
+hours 40 minutes at 8 threads and the sign-off about 25 minutes.
