@@ -28,6 +28,13 @@ read_constraints $::env(SDC_SHIFT)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# The input lane is left out. Its 33 capture paths must stay matched for the
+# functional capture, and buffers here on 23 of them spread its setup slack
+# to 34.2 ps (run 10). In shift the lane's pins carry nothing, and the tree
+# stage's shift repair covers them: without this repair, run 9 read 12.1 ps
+# on them at FF after global route and 15.4 ps or more once routed.
+set_false_path -hold -from [get_ports rx_*]
+
 set hold_margin $::env(HOLD_MARGIN_PS)
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
