@@ -649,7 +649,9 @@ Hold margins
 Hold is repaired three times, each time with a margin for what the next
 step takes. The tree stage repairs to 10 ps on placement estimates. The
 global-route stage repairs to 15 ps on global-route parasitics, in the
-functional mode and again in the shift mode, both corners loaded. After
+functional mode and again in the shift mode, both corners loaded. The
+input lane stays out of the shift-mode repair there, so that its 33 capture
+paths stay matched; the tree stage's shift repair covers it. After
 detailed routing the aim is 0 ps or more at FF in both modes, and the few
 endpoints below it are mended on the routed database by swapping LVT cells
 on their paths for their RVT twins, which needs no new wire.
