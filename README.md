@@ -65,8 +65,9 @@ four-state, latency and scan-shift checks passed, and `make timing-report`
 failed at SS: the input lane's setup slack spreads over 34.2 ps against at
 most 30 (12.8 ps in run 9). The shift-mode hold repair after global route,
 new in this run, put a buffer on 23 of the lane's 33 capture paths.
-signoff/pending lists the miss. The next commit leaves the lane out of that
-repair, and the block counts as signed off only after the next `make
+signoff/pending lists the miss. Commit 56f7092 leaves the lane out of that
+repair, which a trial on run 10's global-route database brought back to
+15.4 ps of spread, and the block counts as signed off only after the next `make
 signoff` from empty passes with every own script. Run 9, at 8a49e8f, had
 passed both. runs/signoff.csv holds run 10's figures. hdrr is the only
 level, so no flat timing across levels is needed.
@@ -81,7 +82,7 @@ serve scan inputs, where the clock skew between chain neighbours on
 different clock leaves sets the requirement (runs/hold-buffers.rst).
 
 What the sign-off does not cover, as its notes say: its DRC deck ran on 48 of
-the die's 240 windows, and 35,689 markers in rules that stock blocks
+the die's 240 windows, and 35,689 markers in 15 rules that stock blocks
 break too are not judged; ASAP7 has no LVS deck, so the GDS's metal and vias
 were traced to the cells' pins without device extraction; the SRAM and
 register-file macros are black boxes with typical timing views and a given
