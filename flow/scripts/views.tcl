@@ -20,15 +20,31 @@ if {$corner eq "SS"} {
 }
 read_spef $view_dir/hdrr.spef
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-
 # Timing model
 # The SDC's driving cell on every input would be counted into each arc of the
-# model and then again by the parent's own drivers, so it is replaced by an
-# ideal drive. The model also takes the clocks' source latency, which the
-# parent sets itself.
-set_drive 0 [all_inputs]
+# model, the clock port's too, and then again by the parent's own drivers, so
+# the model is written with ideal drives. A set_drive 0 after the SDC does not
+# take the driving cell away: on run 10's final database at FF, clk_pix still
+# read a 13.4 ps slew and 4.6 ps of delay at the port. The SDC is therefore
+# read with set_driving_cell skipped, and the one call it makes is counted.
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+set skipped_driving_cells 0
+proc set_driving_cell {args} {
+    incr ::skipped_driving_cells
+}
+read_constraints $::env(SDC_FUNC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+if {$skipped_driving_cells != 1} {
+    error "the SDC set $skipped_driving_cells driving cells, not the one on all inputs"
+}
+tee -quiet -variable slews [list report_slews [get_ports clk_pix]]
+if {![regexp -line {^clk_pix \^ 0\.00:0\.00 v 0\.00:0\.00$} $slews]} {
+    error "clk_pix has a slew at its own port without a driving cell: $slews"
+}
+
+# The model also takes the clocks' source latency, which the parent sets itself.
 set_clock_latency -source 0 [all_clocks]
 
 # Lane clocks
