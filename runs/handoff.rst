@@ -208,6 +208,42 @@ obstruction back from every pin shape by the layer's minimum spacing, which
 left no access point for clk_pix (``[ERROR DRT-0073] No access point for
 u_hdrr/clk_pix``), so that version was dropped.
 
+Driving cell in the timing models
+---------------------------------
+
+The models of runs 9 and 10 were meant to have ideal input drives, but
+they did not. views.tcl read the SDC, whose set_driving_cell puts a
+BUFx4_ASAP7_75t_R on every input, clk_pix included, and then gave every
+input ``set_drive 0``. OpenSTA keeps the driving cell when a drive
+resistance is set after it. On run 10's final database and SPEF at FF,
+clk_pix read a slew of 13.39 ps rise and 12.48 ps fall at its port after
+``set_drive 0``, the same as before it, and a clock path from the port
+still started with 4.64 ps of driver delay. So every arc of the models
+held the driver's delay, which a parent with its own drivers counts twice.
+On a clock-to-output arc that makes the output look later, and the parent
+then reads hold at the block's outputs as better than it is.
+
+From commit ba9be31, views.tcl reads the SDC with set_driving_cell
+skipped. It counts the one call that the SDC makes, and it stops unless
+clk_pix reads no slew at its port. We wrote the FF model again from run
+10's final database in a separate build folder and compared it with run
+10's, at the first load point of each table:
+
+=====================  =====  ==========================
+arc                    arcs   new less old (ps)
+=====================  =====  ==========================
+clock to output        83     -9.45 to -3.03
+setup                  82     -2.12 to +4.86
+hold                   77     -6.91 to +1.66
+=====================  =====  ==========================
+
+The clk_tx0 to clk_tx2 arcs are not in the table, because views.tcl
+changed them between the two runs (`Views`_). With the check's regular
+expression run on a session that kept the driving cell, it stopped with
+``clk_pix has a slew at its own port without a driving cell: clk_pix ^
+13.39:16.07 v 12.48:14.83``. The models of run 11 and later are written
+this way.
+
 Pin order
 ---------
 
