@@ -160,6 +160,72 @@ clock nets, so a chain order that kept each leaf's flops together would
 change leaf at about 630 links instead of today's 5,280, and only those
 links could need buffers. This record changes nothing in the design.
 
+Trial: scan chains ordered by clock leaf
+----------------------------------------
+
+The record above counted 5,280 links between chain neighbours on different
+clock leaves, and only such links need hold buffers on scan inputs. To see
+what an order by leaf would save, flow/trials/scan_by_leaf.sh takes run
+10's 4_1_cts.odb (built at 9abd073, the tree before any hold repair) and
+its scan_chains.txt, stitches every chain again with
+flow/trials/scan_by_leaf.tcl, and runs the flow's own cts_repair.tcl,
+cts_shift.tcl, global_route.tcl and global_route_shift.tcl on the result,
+with the settings of the Makefile, at 4 threads. The new order visits the
+leaves of a chain nearest first from its first flop, and the flops within
+a leaf nearest first. Each chain keeps its flops, ends and length. Where
+placement's repair had put a buffer between a flop's QN and the SI it fed,
+the flop's new successor hangs on that buffer again, so no cell is added or
+removed. The flow does not run the trial.
+
+The same four stages ran on the unchanged 4_1_cts.odb at 4 threads as the
+baseline. Its 4_2_cts.odb, 4_cts.odb and 5_1_1_grt.odb came out
+byte-identical to run 10's (built at 8 threads), and its 5_1_grt.odb to run
+11's, which has the input lane out of the shift repair. The trial therefore
+differs from the committed flow only in the scan order. Global-route
+figures from stage_report.tcl, setup at SS and hold at FF, in ps:
+
+===================================  ===============  ===============
+figure                               baseline (flow)  by clock leaf
+===================================  ===============  ===============
+links across clock leaves            5,280            779
+flop-to-flop scan length (um)        17,830           20,071
+hold buffers, tree repair (func)     6,020            2,794
+hold buffers, tree repair (shift)    1,520            1,300
+hold buffers, global route (func)    2,629            1,238
+hold buffers, global route (shift)   1,077            1,087
+hold buffers in all                  11,246           6,419
+placed cells                         63,798           58,973
+standard-cell area (um2)             8,888.9          8,538.5
+global-route wire length (um)        344,702          339,832
+global-route overflow                0                0
+setup WNS at SS, TNS                 -3.9, -3.9       -6.8, -12.6
+worst path at SS                     inj_a[5] to      the same path
+                                     product4[7]
+hold WNS at FF                       +15.0            +14.6
+lane setup slack, tx0, tx1, tx2      +4.7, +8.1,      +4.7, +7.7,
+                                     +4.8             +1.9
+input lane setup slack spread at SS  15.4             15.4
+===================================  ===============  ===============
+
+An order by clock leaf needs 4,827 fewer hold buffers (43%) and 350 um2 less
+cell area. The hclk chain's length nearly doubles (2,397 to 4,584 um),
+because its leaves lie apart, while the six clk_pix chains change by -13%
+to +7%. The same worst setup path reads 2.9 ps worse at global route, where
+run 10 gained 7.8 ps between global route and sign-off, and tx2 reads 2.9 ps
+less. The trial was not routed, so its final slack is not known. The
+trial's netlist, written from its 5_1_grt.odb, passed ``scan_shift.sh``
+(8 of 8 chains) with the new chain list.
+
+A first version of the trial script removed every buffer left without a
+load after the new stitch. That took out 107 of CTS's clkload cells, which
+balance the tree's leaves, 45 rebuffer cells of placement's setup repair
+that isolate a critical QN from its SI load, and 43 BUFx2 named place5410
+to place5452 that drive nothing already in 3_place.odb. With those gone the
+lanes lost up to 6.2 ps of setup at global route, so the script was changed
+to keep every cell and to stop if a buffer loses its last load. The 43
+unloaded BUFx2 are still in run 10's final database. They come from
+placement's repair and serve no function.
+
 What was not checked
 --------------------
 

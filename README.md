@@ -123,9 +123,15 @@ Open:
 * Four small register groups with a load enable (20 bits) keep it in a
   multiplexer instead of a clock gate, against the specification's rule,
   and the RTL is frozen (specification, Ungated registers).
-* Hold takes 11,269 buffers, 18% of the placed cells. A scan order that
-  keeps each clock leaf's flops together would need fewer, and was not
-  tried.
+* Hold takes 11,269 buffers, 18% of the placed cells. A trial that
+  ordered every scan chain by clock leaf on run 10's tree
+  (flow/trials/scan_by_leaf.sh) needed 6,419 instead of 11,246 at global
+  route, with 350 um2 less cell area, but read 2.9 ps less setup on the
+  worst path there. It was not routed, and the flow does not use it yet
+  (runs/hold-buffers.rst).
+* 43 BUFx2 from placement's setup repair drive nothing in the final
+  database (place5410 to place5452, run 10). They serve no function and
+  are left for the next change to the flow.
 * One mutant survives the bench: `phase == TABLES` stuck at 0 in
   rtl/hdrr_tse.sv sends the engine, after its last phase, to an unused
   phase code instead of idle. Every decode compares the phase with one of
