@@ -12,11 +12,13 @@ one fakeregfile_32x46 register file for the elastic buffer. The
 specification and the interface document define its function, ports and
 registers.
 
-Every measured figure below comes from run 9, built by ``make signoff`` at
-commit 8a49e8f and signed off there (SIGNOFF PASS in func and shift at SS,
-TT and FF). The figures stand in two tables, `Figures of run 9`_ and
-`Crossing and lane reports`_, so that a later run replaces them in one
-place.
+Every measured figure below comes from run 11, one ``make signoff`` from a
+clean checkout and an empty build folder at commit 225fcda, signed off
+there (SIGNOFF PASS in func and shift at SS, TT and FF, with every own check
+passing). Release 1.0 is that database, and its hand-off is built from it
+(README, Release 1.0). The figures stand in two tables, `Figures of run
+11`_ and `Crossing and lane reports`_, so that a later run replaces them in
+one place.
 
 Views
 =====
@@ -102,7 +104,7 @@ Port budgets
 The functional SDC gives these budgets. Every input is driven by a BUFx4
 and every output carries 4 fF. Budgets against the mean arrival count from
 the mean clock arrival at the block's own registers once the tree is built,
-and `Figures of run 9`_ gives those arrivals.
+and `Figures of run 11`_ gives those arrivals.
 
 =================  ==================================  ==========================  ==============================
 interface          ports                               timed against               budget
@@ -242,9 +244,8 @@ Estimates
 The SRAM and register-file macros have typical timing views only, so these
 figures are estimates:
 
-* The timing of every path that touches a macro, including the worst
-  functional hold at FF (write data into the forward-curve macro) and the
-  macros' own period checks. The SDC derates macro delays by 10%, against
+* The timing of every path that touches a macro, and the macros' own
+  period checks. The SDC derates macro delays by 10%, against
   5% for the cells.
 * The macros' power, which is only what their Liberty views and the 4 mW
   per macro of signoff/hdrr.limits.toml give, and with it the total power
@@ -258,64 +259,60 @@ Open items
 
 The block is signed off, and these points stand open:
 
-* The sign-off DRC deck ran on 48 of the die's 240 windows, and 35,360
-  markers in 16 rules that stock blocks break too are not judged.
+* The sign-off DRC deck ran on 48 of the die's 240 windows, and 35,681
+  markers in 15 rules that stock blocks break too are not judged.
 * ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins without device extraction.
 * The IR drop is static only, fed at the M7 pin shapes.
-* Our own shift-mode stage report at FF reads -2.9 ps of hold on scan_in[7]
-  into the hclk chain, where sign-off, which counts the input budget from a
-  port register's arrival, reads +1.1 ps (runs/route.rst).
-* One mutant survives the bench: ``phase == TABLES`` stuck at 0 in
-  rtl/hdrr_tse.sv, which the README explains.
-* Run 9's Liberty models relate the clk_tx0 to clk_tx2 arcs to those pins
-  themselves rather than to clk_pix, and its abstract obstructs M1 to M7
-  only to x = 189.27 um, short of the die's east edge. flow/scripts/views.tcl
-  mends both from commit 2c92cb3 on (runs/handoff.rst), so the views of the
-  next run carry the fix. The clk_tx arcs then carry the clock's delay
+* The clk_tx0 to clk_tx2 arcs of the Liberty models carry the clock's delay
   without the shared clock path, so a parent that derates them loses the
   common-path credit that the block's own timing has, and the lane report
   stays the reference for the 35 ps window.
-* Run 10, the first ``make signoff`` from an empty build folder, reached
-  SIGNOFF PASS but missed the input lane's capture slack spread at SS (34.2
-  ps against 30) in our timing report, so the figures here stay those of
-  run 9 until the next run (README, Status).
+* Four small register groups with a load enable (20 bits) keep it in a
+  multiplexer instead of a clock gate (specification, Ungated registers).
+* Hold takes 11,246 buffers, 17.6% of the placed cells, most of them on scan
+  inputs between chain neighbours on different clock leaves
+  (runs/hold-buffers.rst).
+* One mutant survives the bench: ``phase == TABLES`` stuck at 0 in
+  rtl/hdrr_tse.sv, which the README explains.
+* The lane-output multicycle rests on a testbench assertion and the timing
+  argument in the specification, not on a formal proof.
 
-Figures of run 9
-================
+Figures of run 11
+=================
 
-Run 9, commit 8a49e8f. Slack is sign-off's, with its own extraction and 5%
+Run 11, commit 225fcda. Slack is sign-off's, with its own extraction and 5%
 OCV. Clock and lane figures come from our timing report, and the rest from
 the command or script named.
 
 ==============================================  ===========================================  =================
-figure                                          run 9                                        source
+figure                                          run 11                                       source
 ==============================================  ===========================================  =================
 die                                             191.43 x 119.61 um                           abstract, sign-off
                                                                                              placement
 worst setup slack                               func +4.2 ps at SS (tx0_data[14] output),    sign-off slack
-                                                shift +1,842 ps at SS
-worst hold slack                                func +0.3 ps at FF, shift +0.3 ps at FF and  sign-off slack
-                                                +15.8 ps at SS
-clk_pix insertion, latest, and skew             331.3 ps and 56.0 ps at SS,                  timing report
-                                                215.7 ps and 41.8 ps at FF
-mean clock arrival at the registers, func       clk_pix 273.6 ps, clk_rx 118.2 ps,           sign-off clocks
-                                                hclk 222.6 ps at SS; 174.7, 68.1 and
-                                                130.8 ps at FF
+                                                shift +1,823.9 ps at SS
+worst hold slack                                func +3.1 ps at FF, shift +2.5 ps at FF and  sign-off slack
+                                                +12.5 ps at SS
+clk_pix insertion, latest, and skew             330.3 ps and 53.4 ps at SS,                  timing report
+                                                217.3 ps and 42.2 ps at FF
+mean clock arrival at the registers, func       clk_pix 274.0 ps, clk_rx 118.1 ps,           sign-off clocks
+                                                hclk 232.3 ps at SS; 175.0, 68.0 and
+                                                134.3 ps at FF
 static IR drop                                  1.26% (7.9 mV) on VDD and on VSS,            sign-off ir
                                                 limit 2%
-power on the workload at SS                     63.9 mW, 47.2 mW of it in the macros         sign-off power
+power on the workload at SS                     64.0 mW, 47.2 mW of it in the macros         sign-off power
 latency, buffer read address to pins            30 cycles for all 32 marked words,           ``make latency``
                                                 limit 36
 scan shift                                      8 of 8 chains pass on the final netlist      ``make scan-shift``
-SLVT cells                                      4 of 60,510 (0.01%)                          timing report
+SLVT cells                                      0 of 63,804                                  timing report
 ==============================================  ===========================================  =================
 
 Crossing and lane reports
 =========================
 
 ``make timing-report`` (scripts/timing_report.tcl) reads the final database
-of run 9 with the SPEF of the views, one corner a session
+of run 11 with the SPEF of the views, one corner a session
 (runs/timing-report.rst). Every crossing path is listed with the requirement
 it was timed against, and each was timed against the 841.75 ps bound. The
 input lane's figures are from its 33 capture registers on clk_rx. A
@@ -329,19 +326,19 @@ bounded crossing paths                                  1,137         1,137
 of which clk_rx to clk_pix, clk_pix to clk_rx           6, 6          6, 6
 of which hclk to clk_pix, clk_pix to hclk               1,109, 6      1,109, 6
 of which from rst_pix_n and rst_rx_n                    10            10
-worst crossing slack (ps)                               +611.8        +731.7
-input lane capture insertion (ps)                       91.4 to 96.1  49.7 to 54.5
-input lane setup slack spread (ps)                      12.8          7.0
-input lane hold slack spread (ps)                       9.8           6.9
-lane 0 offset, spread (ps)                              3.6 to 9.2,   0.4 to 4.9,
-                                                        5.7           4.5
-lane 1 offset, spread (ps)                              2.2 to 7.6,   -0.1 to 3.9,
-                                                        5.4           4.1
-lane 2 offset, spread (ps)                              4.0 to 9.0,   0.5 to 4.5,
-                                                        4.9           4.0
-lane 0 setup and hold slack (ps)                        +4.2, +19.0   +14.1, +21.4
-lane 1 setup and hold slack (ps)                        +6.0, +17.9   +15.2, +21.0
-lane 2 setup and hold slack (ps)                        +4.7, +19.7   +14.6, +21.5
+worst crossing slack (ps)                               +588.5        +727.7
+input lane capture insertion (ps)                       91.3 to 95.5  49.7 to 54.0
+input lane setup slack spread (ps)                      11.7          6.2
+input lane hold slack spread (ps)                       8.7           6.0
+lane 0 offset, spread (ps)                              3.6 to 9.2,   0.5 to 4.9,
+                                                        5.6           4.4
+lane 1 offset, spread (ps)                              2.0 to 6.7,   -0.3 to 3.4,
+                                                        4.7           3.7
+lane 2 offset, spread (ps)                              4.0 to 9.1,   0.5 to 4.6,
+                                                        5.1           4.1
+lane 0 setup and hold slack (ps)                        +4.2, +19.1   +14.1, +21.5
+lane 1 setup and hold slack (ps)                        +6.9, +17.6   +15.7, +20.8
+lane 2 setup and hold slack (ps)                        +4.5, +19.6   +14.4, +21.6
 ======================================================  ============  ============
 
 Pin order

@@ -1,4 +1,129 @@
-===============================
+=======================================
+Runs 10 and 11: make signoff from empty
+=======================================
+
+Run 11: signed off
+==================
+
+Run 11 is one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 225fcda, with build/ linked to a new, empty folder, on 15 cores with
+4 threads up to placement and 8 after. Against run 10's commit it carries
+the input lane's exclusion from the shift-mode hold repair after global
+route (56f7092), the timing models written with ideal drives (ba9be31), and
+documents and flow/trials/, which no stage reads. It started at 12:33 UTC,
+reached SIGNOFF PASS after 1 hour 38 minutes, and make ended with status 0
+after 1 hour 47 minutes, every own check passing::
+
+    SIGNOFF PASS hdrr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    XCHECK PASS (2 s)
+    XCHECK PASS (18 s)
+    XCHECK PASS (38 s)
+    LATENCY PASS (1 s)
+    SCAN PASS (55 s)
+    check-floorplan: all passed
+    timing report SS: pass
+    timing report FF: pass
+    handoff sdc check SS hdrr_func_SS.sdc: pass
+    handoff sdc check TT hdrr_func_TT.sdc: pass
+    handoff sdc check FF hdrr_func_FF.sdc: pass
+    handoff sdc check SS hdrr_shift_SS.sdc: pass
+    handoff sdc check TT hdrr_shift_TT.sdc: pass
+    handoff sdc check FF hdrr_shift_FF.sdc: pass
+
+The lock check had nothing to judge because the clone had no lock folder
+beside it, as the command's note says (``there is no ../shared/lock``); in
+the project's own checkout it passes. The outline goal passed with the rest
+(goals, 3 of 3): the die is 191.43 x 119.61 um, 22,896.9 um2 against at
+most 23,100. The run wrote runs/signoff.csv.
+
+The machine ran the stages two to three times as fast as run 10's, with the
+same tools and thread counts. Run 10's build folder did not survive a
+change of machine, so run 11's checkpoints could not be compared with it
+byte for byte. An earlier attempt at ba9be31, whose stages read the same
+inputs as 225fcda's, had found synth.v and every checkpoint up to
+5_1_1_grt.odb byte-identical to run 10's before it was cut off in its
+detailed route. Run 11's figures up to the first hold repair after global
+route agree with it: 6,020 and 1,520 hold buffers from the tree stages, as
+in runs 9 and 10, and 2,610 plus 19 functional and 1,047 plus 30 shift
+buffers after global route.
+
+Stage times
+-----------
+
+Seconds, from build/hdrr/runtimes.txt. The sign-off is from its folder's
+creation to its report, the own checks from there to the end of make.
+
+==========================  =========  =========
+stage                       run 10     run 11
+==========================  =========  =========
+synth                       111        43
+floorplan                   74         40
+global_place                220        111
+place                       347        166
+cts                         222        104
+cts_repair                  369        175
+cts_shift                   92         44
+global_route                1,499      572
+global_route_shift          211        84
+detail_route                9,562      2,996
+eco (extract, func, shift)  326        132
+final                       95         48
+stream                      27         11
+views (SS, TT, FF)          273        126
+stage reports               524        229
+hold loss reports           223        104
+hand-off SDC (6 files)      --         166
+sign-off                    1,422      642
+own checks                  376        533
+==========================  =========  =========
+
+Run 10 against run 11
+---------------------
+
+Slack, power and drop are sign-off's. Hold is at FF unless marked.
+
+====================================  =================  =================
+figure                                run 10 (9abd073)   run 11 (225fcda)
+====================================  =================  =================
+verdict                               SIGNOFF PASS       SIGNOFF PASS
+own checks                            timing report      all pass
+                                      failed at SS
+setup, func SS                        +3.9 ps            +4.2 ps
+setup, shift SS                       +1,829.9 ps        +1,823.9 ps
+hold, func FF                         +2.4 ps            +3.1 ps
+hold, func TT                         +10.5 ps           +11.2 ps
+hold, shift FF                        +0.3 ps            +2.5 ps
+hold, shift SS                        +12.2 ps           +12.5 ps
+input lane setup slack spread, SS     34.2 ps            11.7 ps
+input lane setup slack spread, FF     15.2 ps            6.2 ps
+placed cells                          63,821             63,798
+hold buffers                          11,269             11,246
+cell area                             8,890.6 um2        8,888.9 um2
+utilization, routed                   58.3%              58.3%
+die                                   22,896.9 um2       22,896.9 um2
+wire length                           259,278 um         259,184 um
+vias                                  568,500            567,635
+router violations                     0                  0
+DRC stock markers not judged          35,689             35,681
+power on the workload at SS           64.0 mW            64.0 mW
+static IR drop                        1.26% (7.9 mV)     1.26% (7.9 mV)
+detailed route                        9,562 s            2,996 s
+====================================  =================  =================
+
+The 23 fewer cells are the 23 shift-mode hold buffers that run 10 put on
+the input lane's capture paths. The worst setup path at SS is again the
+tx0_data[14] output (+4.2 ps), with u_tse.knot_x[9] the worst register
+endpoint (+8.2 ps). Worst func hold at FF is a scan input,
+u_tse.u_div.bits[131]_reg/SI (+3.1 ps), and worst shift hold at FF is
+scan_in[7] into shadow_set[862]_reg/SI (+2.5 ps).
+
+Hand-off of run 11
+------------------
+
+``make signoff`` built the hand-off in build/hdrr/handoff/ (runs/handoff.rst
+gives the manifest), and ``make handoff-sdc-check`` passed in both modes at
+SS, TT and FF.
+
 Run 10: make signoff from empty
 ===============================
 
@@ -21,32 +146,6 @@ one failed, so make stopped with an error after 4 hours 28 minutes::
 The outline goal passed with the rest (goals, 3 of 3): the die is
 191.43 x 119.61 um, 22,896.9 um2 against at most 23,100. The run wrote
 runs/signoff.csv.
-
-Stage times
------------
-
-==========================  =========
-stage                       seconds
-==========================  =========
-synth                       111
-floorplan                   74
-global_place                220
-place                       347
-cts                         222
-cts_repair                  369
-cts_shift                   92
-global_route                1,499
-global_route_shift          211
-detail_route                9,562
-eco (extract, func, shift)  326
-final                       95
-stream                      27
-views (SS, TT, FF)          273
-stage reports               524
-hold loss reports           223
-sign-off                    1,422
-own checks                  376
-==========================  =========
 
 Same as run 9
 -------------

@@ -1,5 +1,5 @@
-Hand-off views of run 9
-=======================
+Hand-off views
+==============
 
 ``make handoff`` (flow/handoff.mk) collects in build/hdrr/handoff/ what chip
 integration needs from the final database: the GDS (final.gds), the LEF
@@ -9,6 +9,63 @@ and lane skew reports at SS and FF. MANIFEST.tsv names each file with the
 stage and script that made it, its size and SHA-256, and the commit it was
 taken at, marked -dirty when the tree has changes. The views, GDS and timing
 reports are copied from the stages that already make them.
+
+Run 11: make handoff and the SDC check
+--------------------------------------
+
+In run 11 (clean-build.rst) ``make signoff`` built the hand-off from the
+final database at 225fcda, and the own checks ran ``make
+handoff-sdc-check``. The manifest, without its SHA-256 column::
+
+    # hdrr hand-off from build/hdrr at commit 225fcdab708245b4927e9ee08b40bb4133d1626c
+    file               stage                script                       bytes
+    final.gds          stream               flow/scripts/stream.py       77378446
+    final.v            final                flow/scripts/final.tcl       7158375
+    hdrr.lef           views_SS             flow/scripts/views.tcl       32507
+    hdrr_SS.lib        views_SS             flow/scripts/views.tcl       147520
+    hdrr_TT.lib        views_TT             flow/scripts/views.tcl       147019
+    hdrr_FF.lib        views_FF             flow/scripts/views.tcl       146787
+    hdrr.spef          views_SS             flow/scripts/views.tcl       82640571
+    hdrr_func_SS.sdc   handoff_sdc_func_SS  flow/scripts/handoff_sdc.tcl 234554
+    hdrr_func_TT.sdc   handoff_sdc_func_TT  flow/scripts/handoff_sdc.tcl 234442
+    hdrr_func_FF.sdc   handoff_sdc_func_FF  flow/scripts/handoff_sdc.tcl 234218
+    hdrr_shift_SS.sdc  handoff_sdc_shift_SS flow/scripts/handoff_sdc.tcl 81977
+    hdrr_shift_TT.sdc  handoff_sdc_shift_TT flow/scripts/handoff_sdc.tcl 86267
+    hdrr_shift_FF.sdc  handoff_sdc_shift_FF flow/scripts/handoff_sdc.tcl 81197
+    pin_order.csv      pin_order            scripts/pin_order.tcl        10508
+    crossings_SS.rpt   timing-report        scripts/timing_report.tcl    108794
+    lane_skew_SS.rpt   timing-report        scripts/timing_report.tcl    1047
+    crossings_FF.rpt   timing-report        scripts/timing_report.tcl    107666
+    lane_skew_FF.rpt   timing-report        scripts/timing_report.tcl    1050
+
+The pin order of the final database equalled doc/pin_order.rst, which
+``make handoff`` requires. The SDC check, each mode and corner in sessions
+of its own with the hand-off netlist, the SPEF of the views and the kit's
+Liberty (slack in ps):
+
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+mode   corner  setup, project  setup, plain    hold, project    hold, plain     exceptions  result
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+func   SS      +4.233          +4.233          +17.617          +17.617         22, 22      pass
+func   TT      +11.485         +11.485         +11.244          +11.244         22, 22      pass
+func   FF      +14.053         +14.053         +3.080           +3.080          22, 22      pass
+shift  SS      +1,818.079      +1,818.079      +19.548          +19.548         2, 2        pass
+shift  TT      +2,201.176      +2,201.176      +10.763          +10.763         2, 2        pass
+shift  FF      +2,422.129      +2,422.129      +4.610           +4.610          2, 2        pass
+=====  ======  ==============  ==============  ===============  ==============  ==========  =======
+
+In func these equal sign-off's figures. In shift they differ from
+sign-off's (+1,823.9 ps setup at SS, +2.5 ps hold at FF), as they did in
+run 9 (+2.9 against +0.3 ps of hold at FF). The check compares the plain
+SDC with the project's SDC in the same kind of session, not with sign-off,
+and the cause of the shift-mode difference was not traced here.
+
+The Liberty models of run 11 are the first written with ideal drives
+(`Driving cell in the timing models`_). The figures of the sections below
+are those of runs 9 and 10, as each says.
+
+Runs 9 and 10: building the hand-off
+------------------------------------
 
 The figures below are from run 9's final database, built at 8a49e8f. We ran
 the scripts (flow/scripts/handoff_sdc.tcl,

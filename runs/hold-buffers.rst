@@ -223,7 +223,7 @@ that isolate a critical QN from its SI load, and 43 BUFx2 named place5410
 to place5452 that drive nothing already in 3_place.odb. With those gone the
 lanes lost up to 6.2 ps of setup at global route, so the script was changed
 to keep every cell and to stop if a buffer loses its last load. The 43
-unloaded BUFx2 are still in run 10's final database. They come from
+unloaded BUFx2 are still in the final databases of runs 10 and 11. They come from
 placement's repair and serve no function.
 
 What was not checked

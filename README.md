@@ -11,7 +11,7 @@ own Yosys and OpenROAD scripts.
 
 ![hdrr placement by unit](runs/units.png)
 
-The picture shows the final placement of run 10 (runs/README.rst), drawn by
+The picture shows the final placement of run 11 (runs/README.rst), drawn by
 flow/scripts/unit_picture.py (`make unit-picture`): the four table SRAMs on
 the south edge with their keep-outs and read channels, the forward-curve
 SRAM in the south-east corner, the elastic buffer's register file in the
@@ -19,11 +19,21 @@ north-west corner under the input pins, each unit's cells in its own colour
 and the pin groups on the north and south edges. runs/layout.png shows the
 routing layers M2 to M7 of the same database.
 
+## Release 1.0
+
+Release 1.0 is the database of run 11, one `make signoff` from a clean
+checkout and an empty build folder at 225fcda that reached SIGNOFF PASS with
+every own check passing, and its hand-off (`make handoff`, described in
+doc/integration.rst). The release commit differs from 225fcda only in
+documents, runs/ and signoff/pending, none of which is an input to a stage.
+The release commit is tagged v1.0, and the release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it and an empty build
+folder, is recorded in runs/clean-build.rst after it.
+
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV unless a corner is named. The
-routed figures come from run 10 (runs/README.rst), one `make signoff` from
-a clean checkout and an empty build folder at 9abd073, with sign-off's own
+routed figures come from run 11 (runs/README.rst), with sign-off's own
 extraction for slack, clocks, power and drop, and our timing report (`make
 timing-report`) for the rest. Figures that rest on the SRAM and
 register-file models, which have typical views only, are estimates.
@@ -33,62 +43,59 @@ register-file models, which have typical views only, are estimates.
 | throughput (bench_pixels_per_clock) | at least 1 | 1 | sign-off bench, goals |
 | table regeneration (bench_regen_clocks) | at most 32,768 | 20,650 | sign-off bench, goals |
 | latency, buffer read to pins | at most 36 | 30 cycles, 32 words measured | `make latency` |
-| setup, every mode and corner | at least 0 | func +3.9 ps at SS (u_tse.knot_x[9]), shift +1,829.9 ps | sign-off slack |
-| hold, every mode and corner | at least 0 | func +2.4 ps at FF, shift +0.3 ps at FF (scan_in[7]), +12.2 ps at SS | sign-off slack |
-| clk_pix skew and insertion | 80 ps, 350 ps | 55.0 ps, 331.3 ps latest | timing report, SS |
-| capture-clock insertion, input lane | at most 150 ps | 95.7 ps | timing report, SS |
-| capture slack spread, input lane | at most 30 ps | **34.2 ps (SS), missed**, 15.2 ps (FF); pending, see Status | timing report |
-| output lanes within 35 ps of their clock | setup and hold slack at least 0 | worst +4.3 ps setup (tx0, SS), +17.6 ps hold (tx1, SS); bit spread 5.1 to 5.7 ps | timing report |
-| crossings | bounded at 841.75 ps, no clock group | 1,137 paths, each timed against 841.75 ps, worst slack +588.9 ps | timing report, sign-off crossings |
-| SLVT share | at most 25% | 0 of 63,827 cells | timing report |
+| setup, every mode and corner | at least 0 | func +4.2 ps at SS (tx0_data[14] output; registers +8.2 ps, u_tse.knot_x[9]), shift +1,823.9 ps | sign-off slack |
+| hold, every mode and corner | at least 0 | func +3.1 ps at FF (SI of u_tse.u_div.bits[131]), shift +2.5 ps at FF (scan_in[7]), +12.5 ps at SS | sign-off slack |
+| clk_pix skew and insertion | 80 ps, 350 ps | 53.4 ps, 330.3 ps latest | timing report, SS |
+| capture-clock insertion, input lane | at most 150 ps | 95.5 ps | timing report, SS |
+| capture slack spread, input lane | at most 30 ps | 11.7 ps (SS), 6.2 ps (FF) | timing report |
+| output lanes within 35 ps of their clock | setup and hold slack at least 0 | worst +4.2 ps setup (tx0, SS), +17.6 ps hold (tx1, SS); bit spread 4.7 to 5.6 ps | timing report |
+| crossings | bounded at 841.75 ps, no clock group | 1,137 paths, each timed against 841.75 ps, worst slack +588.5 ps | timing report, sign-off crossings |
+| SLVT share | at most 25% | 0 of 63,804 cells | timing report |
 | static IR drop | 2% per rail | 1.26% (7.9 mV) on VDD and VSS | sign-off ir |
 | power | none | 64.0 mW at SS on the workload, 47.2 mW of it in the six macros: 23.2 mW from their Liberty views and the given 4 mW each (24.0 mW) | sign-off power, runs/power.rst |
-| cells | about 50,000 (ceiling 100,000) | 50,950 synthesized (48,971 without buffers and ties), 63,821 placed with 11,269 hold buffers | sign-off size, placement |
+| cells | about 50,000 (ceiling 100,000) | 50,950 synthesized (48,971 without buffers and ties), 63,798 placed with 11,246 hold buffers | sign-off size, placement |
 | utilization | 52% at the floorplan | 52.00% after the scan swap, 58.3% routed | check-floorplan, sign-off placement |
 | outline | 1.6:1, long edge north; die at most 23,100 um2 | die 191.43 x 119.61 um, 22,896.9 um2 | check-floorplan, sign-off goals |
 | function coverage | 90% lines and branches | 100% of 1,065 lines, 313 of 314 branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 caught | sign-off mutants |
-| clock gating | throughout | 4,671 of 9,123 registers (51.2%) behind 101 gates; each ungated group and its reason in the specification (Ungated registers) | `make clock-gating`, run 9 |
+| clock gating | throughout | 4,671 of 9,123 registers (51.2%) behind 101 gates; each ungated group and its reason in the specification (Ungated registers) | `make clock-gating`, run 11 |
 
 ## Status
 
-Run 10 is not signed off, because one of our own scripts failed. One `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone at 9abd073, with build/
-linked to an empty folder, built every stage from synthesis to GDS, ran the
-whole sign-off in the func and shift modes at SS, TT and FF and ended in
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge), with the outline goal met. It took 4 hours 22
-minutes to the verdict, 2 hours 39 minutes of it in the detailed route
-(runs/clean-build.rst), and its checkpoints up to the clock tree came out
-byte-identical to run 9's. Of the own scripts that followed, the floorplan,
-four-state, latency and scan-shift checks passed, and `make timing-report`
-failed at SS: the input lane's setup slack spreads over 34.2 ps against at
-most 30 (12.8 ps in run 9). The shift-mode hold repair after global route,
-new in this run, put a buffer on 23 of the lane's 33 capture paths.
-signoff/pending lists the miss. Commit 56f7092 leaves the lane out of that
-repair, which a trial on run 10's global-route database brought back to
-15.4 ps of spread, and the block counts as signed off only after the next `make
-signoff` from empty passes with every own script. Run 9, at 8a49e8f, had
-passed both. runs/signoff.csv holds run 10's figures. hdrr is the only
-level, so no flat timing across levels is needed.
+hdrr is signed off. Run 11, one `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone at 225fcda with build/ linked to an empty folder, built every
+stage from synthesis to GDS, ran the whole sign-off in the func and shift
+modes at SS, TT and FF and ended in SIGNOFF PASS (27 checks passed; lock,
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge,
+the lock because the clone had no lock folder beside it), with the outline
+goal met, and every own check that followed passed. It took 1 hour 47
+minutes in all, 50 minutes of it in the detailed route
+(runs/clean-build.rst). runs/signoff.csv holds its figures. signoff/pending
+is empty. hdrr is the only level, so no flat timing across levels is needed.
 
-Hold is repaired to 15 ps on global-route parasitics in both modes, a
-margin derived in the specification (Hold margins) from the slack that
-routing took in run 9, and every flow session reads its parasitics before
-its SDC, as sign-off does, so our reports and sign-off count the port
-budgets from the same register (runs/hold-margin.rst). The repair costs
-3,317 more hold buffers than run 9. Of run 9's 7,952 hold buffers about 60%
-serve scan inputs, where the clock skew between chain neighbours on
-different clock leaves sets the requirement (runs/hold-buffers.rst).
+Run 10 at 9abd073 had reached SIGNOFF PASS but failed our timing report on
+the input lane's setup slack spread (34.2 ps at SS against 30), because the
+shift-mode hold repair after global route had put a buffer on 23 of the
+lane's 33 capture paths. Since 56f7092 that repair leaves the lane out, and
+run 11 reads 11.7 ps of spread at SS and 6.2 ps at FF.
 
-What the sign-off does not cover, as its notes say: its DRC deck ran on 48 of
-the die's 240 windows, and 35,689 markers in 15 rules that stock blocks
+Hold is repaired to 15 ps on global-route parasitics in both modes, a margin
+derived in the specification (Hold margins) from the slack that routing took
+in run 9, and every flow session reads its parasitics before its SDC, as
+sign-off does, so our reports and sign-off count the port budgets from the
+same register (runs/hold-margin.rst). Hold takes 11,246 buffers, 17.6% of
+the placed cells; by the endpoint of least slack, 6,539 of them serve scan
+inputs, where the clock skew between chain neighbours on different clock
+leaves sets the requirement (runs/hold-buffers.rst).
+
+What the sign-off does not cover, as its notes say: its DRC deck ran on 48
+of the die's 240 windows, and 35,681 markers in 15 rules that stock blocks
 break too are not judged; ASAP7 has no LVS deck, so the GDS's metal and vias
 were traced to the cells' pins without device extraction; the SRAM and
-register-file macros are black boxes with typical timing views and a given
-4 mW each on top of their Liberty power, so their paths, power and drop are
-estimates; the IR drop is static, fed at the 17 VDD and 18 VSS pin shapes
-on M7.
+register-file macros are black boxes with typical timing views and a given 4
+mW each on top of their Liberty power, so their paths, power and drop are
+estimates; the IR drop is static, fed at the 17 VDD and 18 VSS pin shapes on
+M7.
 
 The RTL is frozen at ddac591, the last commit that changed rtl/, and every
 sign-off check of the function and logic groups passed on it (bench, gate
@@ -98,40 +105,36 @@ a review or a failing test.
 
 Our own scripts cover what the command does not measure:
 
-| check | command | result on run 10 |
+| check | command | result on run 11 |
 |---|---|---|
 | floorplan, pins, macros, layers, chains | `make check-floorplan` | 58 of 58 pass |
-| four-state run after each reset, RTL, synthesized and final netlist | `make xcheck xcheck-final` | pass |
-| latency from buffer read to pins | `make latency` | 30 cycles for all 32 marked words |
+| four-state run after each reset, RTL, synthesized and final netlist | `make xcheck xcheck-final` | pass on all three |
+| latency from buffer read to pins | `make latency` | 30 cycles for all 32 measured words |
 | scan shift through every chain of the final netlist | `make scan-shift` | 8 of 8 chains pass (6 x 1,319 on clk_pix, 59 on clk_rx, 1,138 on hclk) |
-| clk_pix skew and insertion, capture insertion and spread, lane skew at SS and FF, SLVT share, crossing report | `make timing-report` | FF passes; SS fails on the input lane's setup slack spread (34.2 ps against 30) |
+| clk_pix skew and insertion, capture insertion and spread, lane skew at SS and FF, SLVT share, crossing report | `make timing-report` | pass at SS and FF |
+| block SDC for a parent, each mode and corner, against the project's SDC | `make handoff-sdc-check` | 6 of 6 pass (func and shift at SS, TT and FF) |
 
 Each was seen to fail once on a planted fault (a swapped pin, a reset
-removed, an extra pipeline stage, a broken chain link, and for the timing
-report each limit tightened below its figure, a netlist made SLVT, a reset
-bound of 50 ps and an asynchronous clock group, by `make
-timing-report-selftest`).
+removed, an extra pipeline stage, a broken chain link, for the timing report
+each limit tightened below its figure, a netlist made SLVT, a reset bound of
+50 ps and an asynchronous clock group, by `make timing-report-selftest`, and
+for the SDC check the SS file read at FF and a deleted false path,
+runs/handoff.rst).
 
 Open:
 
-* The hand-off (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, a plain block SDC for each mode and corner, pin order, crossing and
-  lane reports) and its SDC check were developed on run 9's database
-  (runs/handoff.rst) after run 10 had started, and `make signoff` builds
-  them from the next run on. Release 1.0 waits for one `make signoff` from
-  empty at the release commit.
 * Four small register groups with a load enable (20 bits) keep it in a
   multiplexer instead of a clock gate, against the specification's rule,
   and the RTL is frozen (specification, Ungated registers).
-* Hold takes 11,269 buffers, 18% of the placed cells. A trial that
+* Hold takes 11,246 buffers, 17.6% of the placed cells. A trial that
   ordered every scan chain by clock leaf on run 10's tree
   (flow/trials/scan_by_leaf.sh) needed 6,419 instead of 11,246 at global
   route, with 350 um2 less cell area, but read 2.9 ps less setup on the
   worst path there. It was not routed, and the flow does not use it yet
   (runs/hold-buffers.rst).
-* 43 BUFx2 from placement's setup repair drive nothing in the final
-  database (place5410 to place5452, run 10). They serve no function and
-  are left for the next change to the flow.
+* 43 BUFx2 from placement's setup repair drive nothing in the final database
+  (place5410 to place5452, the same in runs 10 and 11). They serve no
+  function and are left for the next change to the flow.
 * One mutant survives the bench: `phase == TABLES` stuck at 0 in
   rtl/hdrr_tse.sv sends the engine, after its last phase, to an unused
   phase code instead of idle. Every decode compares the phase with one of
@@ -187,5 +190,6 @@ and then our own scripts; `make signoff SIGNOFF_FLAGS=--record` also writes
 runs/signoff.csv. `make reports`, `make hold-buffers`, `make clock-gating`
 and `make unit-picture` write the stage reports, the hold-loss and
 hold-buffer counts, the clock-gating share and the placement picture.
-build/ holds every result. On 15 cores the detailed route takes about 2
-hours 40 minutes at 8 threads and the sign-off about 25 minutes.
+build/ holds every result. In run 11, on 15 cores, the detailed route took
+50 minutes at 8 threads, the sign-off 11 minutes and the whole `make
+signoff` from empty 1 hour 47 minutes.
