@@ -15,7 +15,8 @@ registers.
 Every measured figure below comes from run 11, one ``make signoff`` from a
 clean checkout and an empty build folder at commit 225fcda, signed off
 there (SIGNOFF PASS in func and shift at SS, TT and FF, with every own check
-passing). Release 1.0 is that database, and its hand-off is built from it
+passing). Release 1.0 (commit 2950f93, tag v1.0) is that database, and its
+hand-off is built from it
 (README, Release 1.0). The figures stand in two tables, `Figures of run
 11`_ and `Crossing and lane reports`_, so that a later run replaces them in
 one place.

@@ -22,6 +22,7 @@ cause and fix for each.
 9   run 7, shift-mode tree, ECO      final     +4.2      0          +0.3    0        0     8,649     route.rst
 10  from empty, hold margin 15 ps    final     +3.9      0          +0.3    0        0     8,891     clean-build.rst
 11  from empty, lane left out        final     +4.2      0          +2.5    0        0     8,889     clean-build.rst
+12  release run at 2950f93           final     +4.2      0          +2.5    0        0     8,889     clean-build.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -49,3 +50,8 @@ Row 11 is one ``make signoff`` from an empty build folder at 225fcda, with
 the input lane left out of the shift-mode hold repair after global route
 and the timing models written with ideal drives. It signed off with every
 own check passing and is release 1.0 (clean-build.rst).
+
+Row 12 is the release run: one ``make signoff SIGNOFF_FLAGS=--release``
+from an empty build folder at 2950f93 (tag v1.0), which differs from
+225fcda only in documents. It rebuilt run 11 byte for byte and passed the
+release bars (clean-build.rst).

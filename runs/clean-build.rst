@@ -1,6 +1,51 @@
-=======================================
-Runs 10 and 11: make signoff from empty
-=======================================
+======================================
+Runs 10 to 12: make signoff from empty
+======================================
+
+Run 12: the release run
+=======================
+
+Run 12 is one ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+2950f93, the release commit (tag v1.0), with build/ linked to a new, empty
+folder and the lock beside the clone, on the same machine as run 11 and
+with the same thread counts. 2950f93 changes only README.md, doc/, runs/
+and signoff/pending against run 11's 225fcda. It started at 14:36 UTC,
+while a CI run of the same commit took some of the cores, reached SIGNOFF
+PASS after 1 hour 45 minutes, and make ended with status 0 after 1 hour 55
+minutes (detailed route 3,197 s, sign-off 744 s, own checks 597 s)::
+
+    SIGNOFF PASS hdrr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    XCHECK PASS (2 s)
+    XCHECK PASS (15 s)
+    XCHECK PASS (39 s)
+    LATENCY PASS (1 s)
+    SCAN PASS (62 s)
+    check-floorplan: all passed
+    timing report SS: pass
+    timing report FF: pass
+    handoff sdc check SS hdrr_func_SS.sdc: pass
+    handoff sdc check TT hdrr_func_TT.sdc: pass
+    handoff sdc check FF hdrr_func_FF.sdc: pass
+    handoff sdc check SS hdrr_shift_SS.sdc: pass
+    handoff sdc check TT hdrr_shift_TT.sdc: pass
+    handoff sdc check FF hdrr_shift_FF.sdc: pass
+
+With ``--release`` the lock check passed (2 of 2 items) and the record
+check compared the run's figures with runs/signoff.csv, written by run 11
+(18 of 18 items passed). The hand-off manifest names commit 2950f93.
+
+Compared with run 11's build folder by cmp: synth.v, 2_floorplan.odb,
+3_1_place_gp.odb, 3_place.odb, 4_1_cts.odb, 4_2_cts.odb, 4_cts.odb,
+5_1_1_grt.odb, 5_1_grt.odb, 5_route.odb, final.odb and final.v are
+byte-identical. final.gds differs only in the time stamps of its library
+record and its 151 structure records; each of its 8,498,058 records is
+otherwise the same. The SPEF of the views differs in its ``*DATE`` line
+only. Of the hand-off's other files, the Liberty models, the LEF, the six
+block SDCs, the pin order, both lane reports and the SS crossing report
+have the same SHA-256 as run 11's. The FF crossing report differs in one
+path's slack, shadow_set[456] into u_vars.holding_set[456], 748.9 ps
+against 749.0 ps, from the same database and parasitics. Its cause was not
+traced.
 
 Run 11: signed off
 ==================

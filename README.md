@@ -21,14 +21,19 @@ routing layers M2 to M7 of the same database.
 
 ## Release 1.0
 
-Release 1.0 is the database of run 11, one `make signoff` from a clean
-checkout and an empty build folder at 225fcda that reached SIGNOFF PASS with
-every own check passing, and its hand-off (`make handoff`, described in
-doc/integration.rst). The release commit differs from 225fcda only in
-documents, runs/ and signoff/pending, none of which is an input to a stage.
-The release commit is tagged v1.0, and the release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it and an empty build
-folder, is recorded in runs/clean-build.rst after it.
+Release 1.0 is commit 2950f93, tagged v1.0: the database of run 11, one
+`make signoff` from a clean checkout and an empty build folder at 225fcda
+that reached SIGNOFF PASS with every own check passing, and its hand-off
+(`make handoff`, described in doc/integration.rst). 2950f93 differs from
+225fcda only in documents, runs/ and signoff/pending, none of which is an
+input to a stage. Run 12, the release run, was one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 2950f93 and an empty
+build folder. It ended in SIGNOFF PASS with the release bars (29 checks
+passed, the lock and the record against runs/signoff.csv among them; frozen,
+antenna, rebuilt, levels and faults had nothing to judge), and every own
+check passed. Its synthesized netlist, every checkpoint, the final database
+and netlist came out byte-identical to run 11's; its GDS and SPEF differ
+only in their time stamps (runs/clean-build.rst).
 
 ## Targets and results
 
