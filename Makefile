@@ -39,7 +39,7 @@ export TMPDIR ?= /tmp
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
 OPENROAD_COMMON := flow/scripts/load.tcl flow/scripts/check_macros.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl $(OPENROAD_COMMON)
-GLOBAL_PLACE_SCRIPTS := flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(OPENROAD_COMMON)
+GLOBAL_PLACE_SCRIPTS := flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_loads.tcl $(OPENROAD_COMMON)
 PLACE_SCRIPTS := flow/scripts/place.tcl $(OPENROAD_COMMON)
 
 .PHONY: all synth floorplan global_place place check-design check-floorplan ci-flow ci ci-model ci-function ci-early clean FORCE
@@ -121,8 +121,8 @@ ci-flow:
 # reset on the RTL and on the synthesized netlist, the pixel latency, a shift
 # through every scan chain of the placed (or final) netlist, and on the
 # routed database the clock trees, lanes, SLVT share and bounded crossings.
-.PHONY: own-checks xcheck xcheck-final latency scan-shift
-own-checks: xcheck xcheck-final latency scan-shift check-floorplan timing-report handoff-sdc-check
+.PHONY: own-checks xcheck xcheck-final latency scan-shift check-chains check-loads-selftest
+own-checks: xcheck xcheck-final latency scan-shift check-floorplan check-chains timing-report handoff-sdc-check
 
 xcheck: $(BUILD)/synth.v
 	BUILD_DIR=$(BUILD) scripts/xcheck.sh
@@ -137,12 +137,22 @@ latency:
 scan-shift: $(BUILD)/3_place.odb
 	BUILD_DIR=$(BUILD) scripts/scan_shift.sh
 
+# The chain items of check-floorplan on the final database, with the order by
+# clock leaf that scan_order.tcl gives after the tree
+check-chains: $(BUILD)/final.odb
+	CHAINS_DB=$(BUILD)/final.odb LEAF_ORDER=1 $(OPENROAD) -no_init -exit scripts/check_chains.tcl
+
+# The load check of global placement and the final stage, seen to pass on the
+# globally placed database and to fail once one unloaded buffer is added
+check-loads-selftest: $(BUILD)/3_1_place_gp.odb
+	FLOW_DIR=flow DB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -no_init -exit tests/check_loads/selftest.tcl
+
 # Continuous integration
 # The model checks itself and the committed vectors must equal a fresh
 # generation. Sign-off's function checks run on the sources, then the flow
 # through global placement with its checks, then the early sign-off on the
 # globally placed database, and the own four-state and latency checks.
-ci: ci-model ci-function ci-flow ci-early latency xcheck
+ci: ci-model ci-function ci-flow ci-early check-loads-selftest latency xcheck
 
 ci-model:
 	python3 model/hdrr_model.py --selftest

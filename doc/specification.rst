@@ -507,9 +507,24 @@ Ungated registers. The gate's test enable is scan_en.
 
 In the shift mode test_mode and scan_en are 1, and the clock multiplexers on
 clk_rx and hclk select clk_pix, so every register runs from the clk_pix pin
-at 200 MHz. Eight scan chains are stitched by location after placement: six
-on clk_pix, one on clk_rx and one on hclk. No chain crosses a domain and none
-ends on a synchronizer's first stage.
+at 200 MHz. Eight scan chains are stitched by location after global
+placement: six on clk_pix, one on clk_rx and one on hclk. No chain crosses a
+domain and none ends on a synchronizer's first stage. The chains of one
+domain differ in length by at most one flop.
+
+Once the clock tree is built, and before any hold repair, the chains are
+stitched again by clock leaf (flow/scripts/scan_order.tcl). A leaf is the
+clock net at a flop's CLK pin, so a leaf behind a clock gate and one that is
+not count apart. The flops of a domain are shared out again among its
+chains in whole leaves, sorted west to east, and a leaf is split only where
+one chain's share ends. Within a chain the leaves follow each other nearest
+first from the scan_in pin, and each leaf's flops follow each other nearest
+first. Neighbours on one leaf see almost no clock skew, so their scan links
+need no hold buffer; only the links between leaves can. Each chain keeps its
+ports, its domain and the end rule above. A buffer that placement's repair
+put between a QN and its SI stays with its flop where that QN also drives
+functional loads, and goes where it served the scan link alone.
+``make check-chains`` holds the final database to these rules.
 
 Groups that hold data only (the holding, committed and active variable sets)
 have no reset, so their gates open on the load alone.

@@ -22,13 +22,14 @@ CORNERS := SS FF
 VIEW_CORNERS := SS TT FF
 
 CTS_SCRIPTS := flow/scripts/cts.tcl $(OPENROAD_COMMON)
+SCAN_ORDER_SCRIPTS := flow/scripts/scan_order.tcl $(OPENROAD_COMMON)
 CTS_REPAIR_SCRIPTS := flow/scripts/cts_repair.tcl $(OPENROAD_COMMON)
 CTS_SHIFT_SCRIPTS := flow/scripts/cts_shift.tcl $(OPENROAD_COMMON)
 GLOBAL_ROUTE_SCRIPTS := flow/scripts/global_route.tcl $(OPENROAD_COMMON)
 GLOBAL_ROUTE_SHIFT_SCRIPTS := flow/scripts/global_route_shift.tcl $(OPENROAD_COMMON)
 DETAIL_ROUTE_SCRIPTS := flow/scripts/detail_route.tcl $(OPENROAD_COMMON)
 ECO_SCRIPTS := flow/scripts/eco.tcl $(OPENROAD_COMMON)
-FINAL_SCRIPTS := flow/scripts/final.tcl $(OPENROAD_COMMON)
+FINAL_SCRIPTS := flow/scripts/final.tcl flow/scripts/check_loads.tcl $(OPENROAD_COMMON)
 VIEW_SCRIPTS := flow/scripts/views.tcl $(OPENROAD_COMMON)
 REPORT_SCRIPTS := flow/scripts/stage_report.tcl $(OPENROAD_COMMON)
 
@@ -51,6 +52,9 @@ picture: $(BUILD)/layout.png
 # Stage inputs by content
 $(BUILD)/cts.hash: FORCE
 	$(call input_hash,$(CTS_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
+
+$(BUILD)/scan_order.hash: FORCE
+	$(call input_hash,$(SCAN_ORDER_SCRIPTS),THREADS=$(BACKEND_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/cts_repair.hash: FORCE
 	$(call input_hash,$(CTS_REPAIR_SCRIPTS) $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC),$(OPENROAD) -version)
@@ -80,7 +84,11 @@ $(BUILD)/views.hash: FORCE
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.hash
 	$(call run_stage,cts,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/cts.tcl)
 
-$(BUILD)/4_2_cts.odb: $(BUILD)/4_1_cts.odb $(BUILD)/cts_repair.hash
+# Scan chains stitched again by clock leaf, before any hold repair
+$(BUILD)/4_1_scan.odb: $(BUILD)/4_1_cts.odb $(BUILD)/scan_order.hash
+	$(call run_stage,scan_order,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/scan_order.tcl)
+
+$(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb $(BUILD)/cts_repair.hash
 	$(call run_stage,cts_repair,$(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/cts_repair.tcl)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_2_cts.odb $(BUILD)/cts_shift.hash

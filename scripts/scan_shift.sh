@@ -5,7 +5,6 @@ cd "$(dirname "$0")/.."
 
 BUILD_DIR=${BUILD_DIR:-build/hdrr}
 OUT=${CHECK_DIR:-$BUILD_DIR}/scan_shift
-CHAINS=${CHAINS:-$BUILD_DIR/scan_chains.txt}
 CELLS=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -27,7 +26,6 @@ for model in SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 INVBUF_RVT_T
     models+=("$CELLS/asap7sc7p5t_$model.v")
 done
 [ -f "$CELLS/empty.v" ] || fail "kit model $CELLS/empty.v not found"
-[ -f "$CHAINS" ] || fail "chain list $CHAINS not found"
 mkdir -p "$OUT"
 start=$(date +%s)
 
@@ -46,6 +44,17 @@ else
     netlist=$OUT/place.v
 fi
 [ -f "$netlist" ] || fail "netlist $netlist not found"
+# The chains as stitched after placement (scan_chains.txt), or as ordered by
+# clock leaf once the tree is built (scan_chains_cts.txt), which is the order
+# of every netlist written after that stage.
+if [ -z "${CHAINS:-}" ]; then
+    if [ "$netlist" = "$OUT/place.v" ]; then
+        CHAINS=$BUILD_DIR/scan_chains.txt
+    else
+        CHAINS=$BUILD_DIR/scan_chains_cts.txt
+    fi
+fi
+[ -f "$CHAINS" ] || fail "chain list $CHAINS not found"
 echo "netlist $netlist, chains $CHAINS"
 
 # The kit has Verilog models for RVT cells only. LVT and SLVT cells have the

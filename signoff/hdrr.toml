@@ -99,3 +99,10 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 
 [power]
 mode = "func"
+
+# Release 1.1: standard-cell area on the final database at most 8,600 um2
+# (release 1.0, run 11: 8,888.9), the hold buffers that an order of the scan
+# chains by clock leaf saves.
+[[goal]]
+figure = "cell_area_um2"
+max = 8600

@@ -3,7 +3,7 @@ set corners {SS FF}
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 set build $::env(BUILD_DIR)
-read_db $build/4_1_cts.odb
+read_db $build/4_1_scan.odb
 set block [ord::get_db_block]
 
 # Port budgets now count from the tree's mean arrival at each corner.

@@ -13,6 +13,10 @@ foreach net {VDD VSS} {
 }
 source $::env(FLOW_DIR)/scripts/check_macros.tcl
 
+# No standard cell without a function, apart from the classes that the
+# script names
+source $::env(FLOW_DIR)/scripts/check_loads.tcl
+
 # Unrouted nets
 set unrouted {}
 foreach net [$block getNets] {

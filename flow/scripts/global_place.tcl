@@ -28,5 +28,6 @@ global_placement \
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 global_connect
+source $::env(FLOW_DIR)/scripts/check_loads.tcl
 
 write_db $build/3_1_place_gp.odb

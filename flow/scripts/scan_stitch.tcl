@@ -218,3 +218,42 @@ foreach chain $chains {
 }
 close $listing
 puts "scan chains: $k stitched"
+
+# Cells that the stitch left without a load
+# Until the stitch each SI is tied to its flop's own QN (scan_swap.tcl), and
+# timing-driven placement buffers some of those QN nets, so an SI can sit
+# behind a buffer. The stitch moves every SI to its predecessor, and such a
+# buffer is then left driving nothing (43 of them, place5410 to place5452,
+# in runs 10 and 11). A buffer or inverter whose output net lost its last
+# load here is removed with that net, and so on back towards the QN.
+proc stitch_orphans {} {
+    set orphans {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend orphans $inst
+        }
+    }
+    return $orphans
+}
+set removed 0
+set orphans [stitch_orphans]
+while {[llength $orphans] > 0} {
+    foreach inst $orphans {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+    set orphans [stitch_orphans]
+}
+puts "scan chains: $removed buffers left without a load by the stitch removed"
