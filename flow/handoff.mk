@@ -134,7 +134,7 @@ handoff-sdc-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/f
 				if [ $$kind = project ]; then sdc=$$project; reference=; \
 				else sdc=$(HANDOFF_DIR)/hdrr_$${mode}_$$corner.sdc; reference=REFERENCE=$$name.project; fi; \
 				log=$$name.$$kind.log; \
-				env CORNER=$$corner SDC=$$sdc NETLIST=$(HANDOFF_DIR)/final.v SPEF=$(HANDOFF_DIR)/hdrr.spef \
+				env CORNER=$$corner MODE=$$mode SDC=$$sdc NETLIST=$(HANDOFF_DIR)/final.v SPEF=$(HANDOFF_DIR)/hdrr.spef \
 					FIGURES=$$name.$$kind $$reference \
 					$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/scripts/handoff_sdc_check.tcl > $$log 2>&1 || status=1; \
 				if grep -q '^handoff sdc check' $$log; then \

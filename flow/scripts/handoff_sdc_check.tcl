@@ -58,6 +58,22 @@ foreach command [sdc_commands $written] {
 file delete $written
 set exceptions [lsort $exceptions]
 
+# In shift mode the SDC holds scan_en at 1, and OpenSTA then passes no edge
+# through the clock gates, so it leaves the gated registers untimed where
+# sign-off times them. As the flow's own sessions do, scan_en is released
+# once the SDC is read and its own paths are dropped; the integration notes
+# ask a parent to do the same.
+set mode $::env(MODE)
+if {$mode eq "shift"} {
+    if {[lsearch -glob $exceptions "set_case_analysis 1 *scan_en*"] < 0} {
+        error "$sdc is read as a shift-mode SDC but holds no case analysis on scan_en"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+} elseif {$mode ne "func"} {
+    error "MODE is $mode, expected func or shift"
+}
+
 set figures [dict create \
     setup_wns_ps [format %.3f [sta::worst_slack -max]] \
     hold_wns_ps [format %.3f [sta::worst_slack -min]] \

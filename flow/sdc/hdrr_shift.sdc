@@ -21,12 +21,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode is high while shifting, so both clock muxes select clk_pix and
 # the reset synchronizers ignore their pins.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high while shifting, so every scan flop takes its scan input and
-# every clock gate is open. OpenSTA then passes no edge through the gates and
-# its own reports leave the gated registers untimed in this mode, while
-# sign-off times them.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join $sdc_dir hdrr_common.sdc]
 
 # Every port against the mean clk_pix arrival
@@ -37,3 +31,12 @@ set_input_delay {*}$shift_timing -max 2000 $inputs
 set outputs [get_ports {tx0_* tx1_* tx2_* hrdata* hreadyout hresp scan_out*}]
 set_output_delay {*}$shift_timing -min 0 $outputs
 set_output_delay {*}$shift_timing -max 2000 $outputs
+
+# scan_en is high while shifting, so every scan flop takes its scan input and
+# every clock gate is open. OpenSTA then passes no edge through the gates and
+# its own reports leave the gated registers untimed in this mode, while
+# sign-off times them. It is set after the port budgets: set before them, it
+# left 4,671 gated registers out of OpenSTA's mean clk_pix arrival, so the
+# flow counted the budgets from another register than sign-off did and read
+# 1.3 ps less hold at FF and 5.8 ps less setup at SS (runs/handoff.rst).
+set_case_analysis 1 [get_ports scan_en]
