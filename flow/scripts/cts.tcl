@@ -367,6 +367,34 @@ foreach lane {0 1 2} {
         incr count
     }
     puts "clk_tx$lane: $count delay buffers, clock [format %.1f $offset] ps early for the median pin"
+
+    # Fine step
+    # A whole buffer moves the clock by about 15 ps, so the chain leaves it
+    # up to half of that early, and the lane's setup slack then stays that
+    # much below its hold slack (7.5 ps early in run 11, whose worst setup
+    # slack at SS was a lane's). One chain buffer at a time takes its RVT
+    # twin, a few ps slower, while that brings the offset nearer zero.
+    foreach inst [get_cells -quiet clk_tx${lane}_delay*] {
+        if {$offset <= 1.0} {
+            break
+        }
+        set db_inst [$block findInst [get_name $inst]]
+        set old_master [$db_inst getMaster]
+        set slower [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [$old_master getName]]]
+        if {$slower eq "NULL" || $slower eq $old_master} {
+            continue
+        }
+        $db_inst swapMaster $slower
+        estimate_parasitics -placement
+        set new_offset [lane_offset $lane]
+        if {abs($new_offset) < abs($offset)} {
+            puts "clk_tx$lane: [get_name $inst] to [$slower getName], clock [format %.1f $new_offset] ps early"
+            set offset $new_offset
+        } else {
+            $db_inst swapMaster $old_master
+            estimate_parasitics -placement
+        }
+    }
 }
 detailed_placement
 check_placement -verbose
