@@ -125,7 +125,17 @@ pin resets         rst_pix_n, rst_rx_n                 no clock                 
 =================  ==================================  ==========================  ==============================
 
 In shift mode every input but clk_pix, and the lane, AHB and scan outputs,
-have 0 to 2,000 ps against the mean clk_pix arrival. The transmit lanes use
+have 0 to 2,000 ps against the mean clk_pix arrival over every register,
+those behind clock gates included. The shift SDC holds scan_en at 1, and
+OpenSTA then passes no edge through the clock gates and leaves the 4,671
+gated registers untimed, which sign-off times. A parent that times shift
+mode in OpenSTA should therefore read the SDC, then release scan_en
+(``unset_case_analysis [get_ports scan_en]``) and drop its own paths
+(``set_false_path -from [get_ports scan_en]``), as the flow's sessions and
+``make handoff-sdc-check`` do. The SDC sets scan_en's case analysis after
+the port budgets, so that the budgets count from the same register as
+sign-off's; set before them, release 1.0's flow read 1.3 ps less hold at FF
+and 5.8 ps less setup at SS than sign-off in shift (runs/handoff.rst). The transmit lanes use
 a multicycle of 0 for setup and -1 for hold, so each bit is compared with
 the clock edge launched by the same clk_pix edge (specification, Clocking).
 
@@ -190,9 +200,12 @@ chains shift from the clk_pix pin at 200 MHz. Chain k runs from scan_in[k]
 to scan_out[k]. No chain crosses a domain, because the kit's SI setup and
 hold arcs are timed in func as well, and a hop between two of the
 asynchronous domains would fail there. The chains are stitched by location
-after global placement (flow/scripts/scan_stitch.tcl), which writes the
-flops of each chain in shift order to build/hdrr/scan_chains.txt. SDFHx1 has
-only QN, so a chain with an odd number of stages inverts.
+after global placement (flow/scripts/scan_stitch.tcl, which lists them in
+build/hdrr/scan_chains.txt) and stitched again by clock leaf once the tree
+is built (flow/scripts/scan_order.tcl), which writes the flops of each
+chain in shift order to build/hdrr/scan_chains_cts.txt, the order of the
+final netlist. SDFHx1 has only QN, so a chain with an odd number of stages
+inverts.
 
 ======== ======== ======== ==================
 chain    domain   stages   output

@@ -57,12 +57,72 @@ shift  FF      +2,422.129      +2,422.129      +4.610           +4.610          
 In func these equal sign-off's figures. In shift they differ from
 sign-off's (+1,823.9 ps setup at SS, +2.5 ps hold at FF), as they did in
 run 9 (+2.9 against +0.3 ps of hold at FF). The check compares the plain
-SDC with the project's SDC in the same kind of session, not with sign-off,
-and the cause of the shift-mode difference was not traced here.
+SDC with the project's SDC in the same kind of session, not with sign-off.
+The cause was traced later and is in `Shift mode, flow against sign-off`_.
 
 The Liberty models of run 11 are the first written with ideal drives
 (`Driving cell in the timing models`_). The figures of the sections below
 are those of runs 9 and 10, as each says.
+
+Shift mode, flow against sign-off
+---------------------------------
+
+On run 12's final database (byte-identical to run 11's), sign-off read
++1,823.9 ps of setup at SS and +2.5 ps of hold at FF in shift mode. The
+flow's own stage report read +1,818.1 and +1.2 ps, and the hand-off SDC
+check, whose sessions keep scan_en at 1, read +1,818.1 and +4.6 ps. Func
+agreed to the last digit.
+
+We compared the worst paths line by line. Parasitics are not the cause:
+sign-off's parasitics/FF.spef equals views/hdrr.spef apart from its date
+line. Nor are the clock muxes. The worst hold path at FF, scan_in[7] to
+shadow_set[862]_reg/SI, has the same capture clock (203.9 ps, through the
+same mux cells and the same clock gate) and the same data path on both
+sides. The one line that differs is the input external delay, that is the
+register that the port budgets count from:
+
+=========  ==============================  ============================  ======
+side       reference register (FF)         input external delay, min     slack
+=========  ==============================  ============================  ======
+sign-off   u_luma.product4[7]_reg          161.5 ps                      +2.5
+flow       u_tse.u_div.bits[233]_reg       160.2 ps                      +1.2
+=========  ==============================  ============================  ======
+
+At SS the setup budget counts from u_tse.walk_next_word[46]_reg for
+sign-off (clock arrival 304.5 ps) and from u_recon.luma_delay[244]_reg for
+the flow (298.7 ps), and those 5.8 ps are the whole setup difference.
+
+The cause is the order of the shift SDC. It set scan_en's case analysis
+before ``at_mean_arrival clk_pix``. With the ICG's SE held at 1, OpenSTA
+passes no edge through the clock gates, so the mean left out every gated
+register: at FF it covered 4,452 clock pins at 174.349 ps, against 9,123
+pins at 176.254 ps with scan_en released. Sign-off's clk_pix arrival in
+shift at FF is 176.254 ps, the mean over all registers. The flow releases
+scan_en only after the SDC is read, when the reference register is already
+chosen. The specification (Hold margins) wants the budgets to count from
+the same register as sign-off's, so sign-off's figures are the intended
+ones, and the flow was pessimistic by 1.3 ps of hold and 5.8 ps of setup.
+
+The fix (5b39be0) moves scan_en's case analysis after the port budgets in
+flow/sdc/hdrr_shift.sdc; test_mode stays before them, since it selects the
+clock muxes. By-hand OpenROAD sessions on run 12's final.odb and SPEF, one
+corner each, with scan_en released after the SDC as the flow does:
+
+====================================  ============  ==========  ============  ==========
+session                               setup SS      hold SS     setup FF      hold FF
+====================================  ============  ==========  ============  ==========
+SDC of run 12, as the stage report    +1,818.079    +9.089      +2,422.129    +1.179
+SDC of run 12, scan_en kept at 1      +1,818.079    +19.548     +2,422.129    +4.610
+scan_en after the budgets             +1,823.860    +12.489     +2,424.643    +2.474
+sign-off (run 12)                     +1,823.860    +12.489     +2,424.643    +2.474
+====================================  ============  ==========  ============  ==========
+
+The hand-off SDC check kept scan_en at 1 after reading, so it left the
+gated registers untimed. It now releases scan_en in shift as the flow's
+sessions do. Run that way on run 12's hand-off netlist and SPEF with the
+fixed project SDC, it read +2,424.643 ps of setup and +2.474 ps of hold at
+FF. The integration notes (Port budgets) tell a parent to do the same.
+The TT corner was not read by hand; run 13 below reads all three.
 
 Runs 9 and 10: building the hand-off
 ------------------------------------
