@@ -12,14 +12,16 @@ one fakeregfile_32x46 register file for the elastic buffer. The
 specification and the interface document define its function, ports and
 registers.
 
-Every measured figure below comes from run 11, one ``make signoff`` from a
-clean checkout and an empty build folder at commit 225fcda, signed off
-there (SIGNOFF PASS in func and shift at SS, TT and FF, with every own check
-passing). Release 1.0 (commit 2950f93, tag v1.0) is that database, and its
-hand-off is built from it
-(README, Release 1.0). The figures stand in two tables, `Figures of run
-11`_ and `Crossing and lane reports`_, so that a later run replaces them in
-one place.
+Every measured figure below comes from run 13, one ``make signoff`` from a
+clean checkout and an empty build folder at commit 7dcdfda, signed off
+there (SIGNOFF PASS in func and shift at SS, TT and FF, with every goal and
+every own check passing). Release 1.1 is that database, and its hand-off is
+built from it (README, Release 1.1). Release 1.1 changes the layout only:
+the scan chains follow the clock leaves, there are 6,181 hold buffers
+instead of 11,246, and the ports, pin order, clocks, SDC exceptions and
+function are those of release 1.0 (commit 2950f93, tag v1.0, run 11). The
+figures stand in two tables, `Figures of run 13`_ and `Crossing and lane
+reports`_, so that a later run replaces them in one place.
 
 Views
 =====
@@ -105,7 +107,7 @@ Port budgets
 The functional SDC gives these budgets. Every input is driven by a BUFx4
 and every output carries 4 fF. Budgets against the mean arrival count from
 the mean clock arrival at the block's own registers once the tree is built,
-and `Figures of run 11`_ gives those arrivals.
+and `Figures of run 13`_ gives those arrivals.
 
 =================  ==================================  ==========================  ==============================
 interface          ports                               timed against               budget
@@ -273,7 +275,7 @@ Open items
 
 The block is signed off, and these points stand open:
 
-* The sign-off DRC deck ran on 48 of the die's 240 windows, and 35,681
+* The sign-off DRC deck ran on 48 of the die's 240 windows, and 35,617
   markers in 15 rules that stock blocks break too are not judged.
 * ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins without device extraction.
@@ -284,49 +286,50 @@ The block is signed off, and these points stand open:
   stays the reference for the 35 ps window.
 * Four small register groups with a load enable (20 bits) keep it in a
   multiplexer instead of a clock gate (specification, Ungated registers).
-* Hold takes 11,246 buffers, 17.6% of the placed cells, most of them on scan
-  inputs between chain neighbours on different clock leaves
+* Hold takes 6,181 buffers, 10.5% of the placed cells; 893 of them serve
+  scan inputs where a chain passes from one clock leaf to the next
   (runs/hold-buffers.rst).
 * One mutant survives the bench: ``phase == TABLES`` stuck at 0 in
   rtl/hdrr_tse.sv, which the README explains.
 * The lane-output multicycle rests on a testbench assertion and the timing
   argument in the specification, not on a formal proof.
 
-Figures of run 11
+Figures of run 13
 =================
 
-Run 11, commit 225fcda. Slack is sign-off's, with its own extraction and 5%
+Run 13, commit 7dcdfda. Slack is sign-off's, with its own extraction and 5%
 OCV. Clock and lane figures come from our timing report, and the rest from
-the command or script named.
+the command or script named. Release 1.0's figures (run 11) stand in
+runs/release-1.1.rst beside them.
 
 ==============================================  ===========================================  =================
-figure                                          run 11                                       source
+figure                                          run 13                                       source
 ==============================================  ===========================================  =================
 die                                             191.43 x 119.61 um                           abstract, sign-off
                                                                                              placement
-worst setup slack                               func +4.2 ps at SS (tx0_data[14] output),    sign-off slack
-                                                shift +1,823.9 ps at SS
-worst hold slack                                func +3.1 ps at FF, shift +2.5 ps at FF and  sign-off slack
-                                                +12.5 ps at SS
-clk_pix insertion, latest, and skew             330.3 ps and 53.4 ps at SS,                  timing report
-                                                217.3 ps and 42.2 ps at FF
-mean clock arrival at the registers, func       clk_pix 274.0 ps, clk_rx 118.1 ps,           sign-off clocks
-                                                hclk 232.3 ps at SS; 175.0, 68.0 and
-                                                134.3 ps at FF
+worst setup slack                               func +8.3 ps at SS (u_tse.knot_x[9]),        sign-off slack
+                                                shift +1,818.0 ps at SS
+worst hold slack                                func +5.0 ps at FF, shift +3.1 ps at FF and  sign-off slack
+                                                +11.2 ps at SS
+clk_pix insertion, latest, and skew             331.7 ps and 54.9 ps at SS,                  timing report
+                                                216.9 ps and 42.0 ps at FF
+mean clock arrival at the registers, func       clk_pix 274.0 ps, clk_rx 117.8 ps,           sign-off clocks
+                                                hclk 230.0 ps at SS; 175.0, 67.9 and
+                                                133.1 ps at FF
 static IR drop                                  1.26% (7.9 mV) on VDD and on VSS,            sign-off ir
                                                 limit 2%
-power on the workload at SS                     64.0 mW, 47.2 mW of it in the macros         sign-off power
+power on the workload at SS                     63.9 mW, 47.2 mW of it in the macros         sign-off power
 latency, buffer read address to pins            30 cycles for all 32 marked words,           ``make latency``
                                                 limit 36
 scan shift                                      8 of 8 chains pass on the final netlist      ``make scan-shift``
-SLVT cells                                      0 of 63,804                                  timing report
+SLVT cells                                      0 of 58,707                                  timing report
 ==============================================  ===========================================  =================
 
 Crossing and lane reports
 =========================
 
 ``make timing-report`` (scripts/timing_report.tcl) reads the final database
-of run 11 with the SPEF of the views, one corner a session
+of run 13 with the SPEF of the views, one corner a session
 (runs/timing-report.rst). Every crossing path is listed with the requirement
 it was timed against, and each was timed against the 841.75 ps bound. The
 input lane's figures are from its 33 capture registers on clk_rx. A
@@ -340,19 +343,19 @@ bounded crossing paths                                  1,137         1,137
 of which clk_rx to clk_pix, clk_pix to clk_rx           6, 6          6, 6
 of which hclk to clk_pix, clk_pix to hclk               1,109, 6      1,109, 6
 of which from rst_pix_n and rst_rx_n                    10            10
-worst crossing slack (ps)                               +588.5        +727.7
-input lane capture insertion (ps)                       91.3 to 95.5  49.7 to 54.0
-input lane setup slack spread (ps)                      11.7          6.2
-input lane hold slack spread (ps)                       8.7           6.0
-lane 0 offset, spread (ps)                              3.6 to 9.2,   0.5 to 4.9,
-                                                        5.6           4.4
-lane 1 offset, spread (ps)                              2.0 to 6.7,   -0.3 to 3.4,
-                                                        4.7           3.7
-lane 2 offset, spread (ps)                              4.0 to 9.1,   0.5 to 4.6,
-                                                        5.1           4.1
-lane 0 setup and hold slack (ps)                        +4.2, +19.1   +14.1, +21.5
-lane 1 setup and hold slack (ps)                        +6.9, +17.6   +15.7, +20.8
-lane 2 setup and hold slack (ps)                        +4.5, +19.6   +14.4, +21.6
+worst crossing slack (ps)                               +587.2        +706.8
+input lane capture insertion (ps)                       91.2 to 95.0  49.7 to 53.6
+input lane setup slack spread (ps)                      11.5          6.2
+input lane hold slack spread (ps)                       8.8           6.0
+lane 0 offset, spread (ps)                              -2.3 to 2.2,  -2.2 to 2.4,
+                                                        4.5           4.6
+lane 1 offset, spread (ps)                              -2.4 to 1.3,  -2.0 to 1.8,
+                                                        3.7           3.8
+lane 2 offset, spread (ps)                              -2.4 to 1.8,  -2.1 to 1.9,
+                                                        4.3           4.0
+lane 0 setup and hold slack (ps)                        +10.1, +12.0  +16.2, +18.4
+lane 1 setup and hold slack (ps)                        +11.2, +12.1  +16.8, +18.6
+lane 2 setup and hold slack (ps)                        +10.5, +11.9  +16.6, +18.5
 ======================================================  ============  ============
 
 Pin order

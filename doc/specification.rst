@@ -699,6 +699,12 @@ repair would then have had 5,692 functional endpoints of run 9 to mend, for
 routed database (build/hdrr/reports/hold_loss_func.txt and
 hold_loss_shift.txt).
 
+Run 13, with the scan chains ordered by clock leaf, measured the same
+picture: -12.7 ps at the 0.1% rank and -19.5 ps worst in func, -13.5 ps and
+-18.9 ps in shift, with 5 functional and 6 shift endpoints beyond 15 ps. No
+endpoint missed hold once extracted (worst +5.0 ps in func and +3.1 ps in
+shift at FF), so the margin stays at 15 ps.
+
 The port budgets count from the clk_pix register nearest the mean arrival,
 which the SDC picks when it is read. Every flow session therefore reads its
 parasitics before its SDC, as sign-off does, so that the repairs and the

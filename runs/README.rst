@@ -23,6 +23,8 @@ cause and fix for each.
 10  from empty, hold margin 15 ps    final     +3.9      0          +0.3    0        0     8,891     clean-build.rst
 11  from empty, lane left out        final     +4.2      0          +2.5    0        0     8,889     clean-build.rst
 12  release run at 2950f93           final     +4.2      0          +2.5    0        0     8,889     clean-build.rst
+13  from empty, scan order by leaf   final     +8.3      0          +3.1    0        0     8,519     release-1.1.rst
+14  release 1.0 rebuilt at 2950f93   final     +4.2      0          +2.5    0        0     8,889     release-1.1.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -55,3 +57,14 @@ Row 12 is the release run: one ``make signoff SIGNOFF_FLAGS=--release``
 from an empty build folder at 2950f93 (tag v1.0), which differs from
 225fcda only in documents. It rebuilt run 11 byte for byte and passed the
 release bars (clean-build.rst).
+
+Row 13 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder at 7dcdfda, with the scan chains stitched again by clock leaf after
+the tree, the shift SDC's case analysis after the port budgets and the
+lane clocks centred. It signed off with every own check passing, with
+6,181 hold buffers instead of 11,246, and is release 1.1
+(release-1.1.rst).
+
+Row 14 rebuilt release 1.0 from an empty build folder at 2950f93 beside
+run 13, for the figures of run 11 that its records had not kept. Its 16
+recorded sign-off figures equal run 11's (release-1.1.rst).

@@ -124,6 +124,55 @@ fixed project SDC, it read +2,424.643 ps of setup and +2.474 ps of hold at
 FF. The integration notes (Port budgets) tell a parent to do the same.
 The TT corner was not read by hand; run 13 below reads all three.
 
+Run 13: the hand-off of release 1.1
+-----------------------------------
+
+In run 13 (release-1.1.rst) ``make signoff`` built the hand-off from the
+final database at 7dcdfda, which carries the fixed shift SDC and the fixed
+check, and the own checks ran ``make handoff-sdc-check``. The manifest,
+without its SHA-256 column::
+
+    # hdrr hand-off from build/hdrr at commit 7dcdfda07cf3f787a6f6704a75a7c999549eff4b
+    file               stage                script                       bytes
+    final.gds          stream               flow/scripts/stream.py       74998310
+    final.v            final                flow/scripts/final.tcl       6757747
+    hdrr.lef           views_SS             flow/scripts/views.tcl       32507
+    hdrr_SS.lib        views_SS             flow/scripts/views.tcl       147517
+    hdrr_TT.lib        views_TT             flow/scripts/views.tcl       147026
+    hdrr_FF.lib        views_FF             flow/scripts/views.tcl       146794
+    hdrr.spef          views_SS             flow/scripts/views.tcl       79130928
+    hdrr_func_SS.sdc   handoff_sdc_func_SS  flow/scripts/handoff_sdc.tcl 234442
+    hdrr_func_TT.sdc   handoff_sdc_func_TT  flow/scripts/handoff_sdc.tcl 234442
+    hdrr_func_FF.sdc   handoff_sdc_func_FF  flow/scripts/handoff_sdc.tcl 234554
+    hdrr_shift_SS.sdc  handoff_sdc_shift_SS flow/scripts/handoff_sdc.tcl 80305
+    hdrr_shift_TT.sdc  handoff_sdc_shift_TT flow/scripts/handoff_sdc.tcl 77185
+    hdrr_shift_FF.sdc  handoff_sdc_shift_FF flow/scripts/handoff_sdc.tcl 86935
+    pin_order.csv      pin_order            scripts/pin_order.tcl        10508
+    crossings_SS.rpt   timing-report        scripts/timing_report.tcl    108793
+    lane_skew_SS.rpt   timing-report        scripts/timing_report.tcl    1053
+    crossings_FF.rpt   timing-report        scripts/timing_report.tcl    107667
+    lane_skew_FF.rpt   timing-report        scripts/timing_report.tcl    1052
+
+The SDC check, each mode and corner in a session of its own with the
+hand-off netlist, the SPEF of the views and the kit's Liberty, scan_en
+released in shift (slack in ps). Project and plain SDC read the same in
+every row, and every figure equals sign-off's on the same database:
+
+=====  ======  ==========  =======  ==========  =======
+mode   corner  setup       hold     exceptions  result
+=====  ======  ==========  =======  ==========  =======
+func   SS      +8.300      +10.605  22, 22      pass
+func   TT      +14.918     +5.394   22, 22      pass
+func   FF      +16.177     +4.984   22, 22      pass
+shift  SS      +1,817.971  +11.246  2, 2        pass
+shift  TT      +2,199.138  +8.982   2, 2        pass
+shift  FF      +2,417.469  +3.142   2, 2        pass
+=====  ======  ==========  =======  ==========  =======
+
+The flow's own shift stage reports (final_shift_SS and final_shift_FF)
+read +1,818.0 and +11.2 ps at SS and +2,417.5 and +3.1 ps at FF, the same
+to their one decimal. The difference that release 1.0 showed is gone.
+
 Runs 9 and 10: building the hand-off
 ------------------------------------
 

@@ -175,7 +175,10 @@ leaves of a chain nearest first from its first flop, and the flops within
 a leaf nearest first. Each chain keeps its flops, ends and length. Where
 placement's repair had put a buffer between a flop's QN and the SI it fed,
 the flop's new successor hangs on that buffer again, so no cell is added or
-removed. The flow does not run the trial.
+removed. The trial's scripts were removed from flow/trials/ once the order
+became the flow's scan_order stage (25c05a6); they stand in the history
+before that commit. `Release 1.1: the order in the flow`_ gives the routed
+result.
 
 The same four stages ran on the unchanged 4_1_cts.odb at 4 threads as the
 baseline. Its 4_2_cts.odb, 4_cts.odb and 5_1_1_grt.odb came out
@@ -224,7 +227,11 @@ to place5452 that drive nothing already in 3_place.odb. With those gone the
 lanes lost up to 6.2 ps of setup at global route, so the script was changed
 to keep every cell and to stop if a buffer loses its last load. The 43
 unloaded BUFx2 are still in the final databases of runs 10 and 11. They come from
-placement's repair and serve no function.
+placement's repair and serve no function. Their cause was the stitch after
+global placement: before it, each scan flop's SI is tied to its own QN,
+timing-driven placement buffered those QN nets, and the stitch then moved
+every SI to its chain neighbour and left the buffers without a load. Since
+25c05a6 the stitch removes such buffers, and run 13 had none.
 
 What was not checked
 --------------------
@@ -245,3 +252,61 @@ report whose uncertainty or pessimism it cannot read or match. On run 9's
 4_1_cts.odb, before any hold repair::
 
     Error: hold_buffers.tcl, 73 .../4_1_cts.odb has no hold buffers (cells named holdN)
+
+Release 1.1: the order in the flow
+----------------------------------
+
+Since 25c05a6 the scan_order stage (flow/scripts/scan_order.tcl) stitches
+every chain again by clock leaf on the built tree, ahead of the first hold
+repair, and run 13 routed and signed it off (release-1.1.rst). Its log::
+
+    chain 0 clk_pix: 1319 -> 1319 flops, leaf changes 509 -> 81, flop-to-flop length 2559 -> 2400 um
+    chain 2 clk_pix: 1319 -> 1319 flops, leaf changes 822 -> 86, flop-to-flop length 2639 -> 3279 um
+    chain 6 clk_rx: 59 -> 59 flops, leaf changes 23 -> 5, flop-to-flop length 132 -> 114 um
+    chain 7 hclk: 1138 -> 1138 flops, leaf changes 906 -> 141, flop-to-flop length 2397 -> 4662 um
+    output registers: 53; isolation buffers added: 44
+    scan order: leaf changes 5280 -> 633, flop-to-flop length 17830 -> 21346 um
+
+Unlike the trial, the stage shares each domain's flops among its chains in
+whole leaves, so a chain's membership changes, and the lengths within a
+domain stay within one flop. It also puts a buffer between the QN of each
+register that drives an output port and the next SI (9 such registers
+already had one). Without it, a build of the same order at global route
+read 4.2 fF on a transmit register's QN against 2.0 fF, the scan wire
+included, and the trial had read tx2 2.9 ps less setup there.
+
+Hold buffers by stage (RSZ-0032 in each log), run 11 against run 13:
+
+=================================  =======  =======
+stage                              run 11   run 13
+=================================  =======  =======
+tree repair, func                  6,020    2,632
+tree repair, shift                 1,520    1,289
+global route, func                 2,629    1,189
+global route, shift                1,077    1,071
+in all                             11,246   6,181
+=================================  =======  =======
+
+``make hold-buffers`` on the final databases of run 13 and of run 14, the
+rebuild of release 1.0 whose figures equal run 11's, at FF, each buffer
+given to the class of its endpoint of least slack:
+
+================  ==============  ==============  ==============  ==============
+class             run 11, func    run 11, shift   run 13, func    run 13, shift
+================  ==============  ==============  ==============  ==============
+scan inputs       6,539           6,539           893             893
+macro inputs      1,058           1,058           1,039           1,039
+output ports      1,899           --              1,818           --
+other             1,750           3,649           2,431           4,249
+total             11,246          11,246          6,181           6,181
+================  ==============  ==============  ==============  ==============
+
+Links with launch and capture on one clock leaf rose from 3,823 to 8,470 of
+9,103. SI pins that would fail hold at FF without their buffers fell from
+1,652 to 148, and none of the 142 among them that a flop feeds is fed from
+its own leaf. The worst of them now join leaves far apart in arrival, such
+as::
+
+    -36.3 chroma_tse_wdata[29]_reg/SI u_tse.u_div.bits[96]_reg/CLK 7.3 50.0 29.0 60.4 5
+
+where a chain crosses from one leaf to the next at a skew of 50 ps at FF.

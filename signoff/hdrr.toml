@@ -95,7 +95,7 @@ reason = "every register holds 16 bits, so the upper half of the write data is n
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan, the chains are stitched after global placement and stitched again by clock leaf after the clock tree"
 
 [power]
 mode = "func"
