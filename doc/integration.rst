@@ -19,7 +19,7 @@ every own check passing). Release 1.1 is that database, and its hand-off is
 built from it (README, Release 1.1). Release 1.1 changes the layout only:
 the scan chains follow the clock leaves, there are 6,181 hold buffers
 instead of 11,246, and the ports, pin order, clocks, SDC exceptions and
-function are those of release 1.0 (commit 2950f93, tag v1.0, run 11). The
+function are those of release 1.0 (commit 2950f93, run 11). The
 figures stand in two tables, `Figures of run 13`_ and `Crossing and lane
 reports`_, so that a later run replaces them in one place.
 
@@ -276,7 +276,7 @@ Open items
 The block is signed off, and these points stand open:
 
 * The sign-off DRC deck ran on 48 of the die's 240 windows, and 35,617
-  markers in 15 rules that stock blocks break too are not judged.
+  markers in 16 rules that stock blocks break too are not judged.
 * ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins without device extraction.
 * The IR drop is static only, fed at the M7 pin shapes.

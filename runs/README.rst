@@ -25,6 +25,7 @@ cause and fix for each.
 12  release run at 2950f93           final     +4.2      0          +2.5    0        0     8,889     clean-build.rst
 13  from empty, scan order by leaf   final     +8.3      0          +3.1    0        0     8,519     release-1.1.rst
 14  release 1.0 rebuilt at 2950f93   final     +4.2      0          +2.5    0        0     8,889     release-1.1.rst
+15  release run at 7b90ac2           final     +8.3      0          +3.1    0        0     8,519     release-1.1.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -54,7 +55,7 @@ and the timing models written with ideal drives. It signed off with every
 own check passing and is release 1.0 (clean-build.rst).
 
 Row 12 is the release run: one ``make signoff SIGNOFF_FLAGS=--release``
-from an empty build folder at 2950f93 (tag v1.0), which differs from
+from an empty build folder at 2950f93, which differs from
 225fcda only in documents. It rebuilt run 11 byte for byte and passed the
 release bars (clean-build.rst).
 
@@ -68,3 +69,9 @@ lane clocks centred. It signed off with every own check passing, with
 Row 14 rebuilt release 1.0 from an empty build folder at 2950f93 beside
 run 13, for the figures of run 11 that its records had not kept. Its 16
 recorded sign-off figures equal run 11's (release-1.1.rst).
+
+Row 15 is the release run of release 1.1: ``signoff run --release`` on run
+13's build folder at 7b90ac2, which differs from 7dcdfda only in documents,
+runs/ and a reason text of the sign-off configuration. It passed the
+release bars, the record against runs/signoff.csv among them
+(release-1.1.rst).

@@ -6,7 +6,7 @@ Run 12: the release run
 =======================
 
 Run 12 is one ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-2950f93, the release commit (tag v1.0), with build/ linked to a new, empty
+2950f93, the release commit, with build/ linked to a new, empty
 folder and the lock beside the clone, on the same machine as run 11 and
 with the same thread counts. 2950f93 changes only README.md, doc/, runs/
 and signoff/pending against run 11's 225fcda. It started at 14:36 UTC,

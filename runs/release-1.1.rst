@@ -4,7 +4,7 @@ Release 1.1: scan chains ordered on the clock tree, run 13
 
 Release 1.1 changes the flow only. The RTL stays at ddac591, and the
 testbench is the locked one that judged release 1.0. Against release 1.0
-(2950f93, tag v1.0) the flow differs in three ways and the sign-off
+(2950f93) the flow differs in three ways and the sign-off
 configuration in one:
 
 * 25c05a6: a new stage, ``scan_order`` (flow/scripts/scan_order.tcl), runs
@@ -76,6 +76,24 @@ database, after the run::
     cells without a load: 1; exempt: tap 2606, fill 0, decap 0, tie 2, clkload 0, macro 6
     check-loads-selftest: the check failed as it should: 1 standard cells drive nothing: unloaded_probe (BUFx2_ASAP7_75t_R)
     check-loads-selftest: pass
+
+Run 15: the release run
+=======================
+
+Release 1.1 is commit 7b90ac2, which differs from run 13's 7dcdfda in
+README.md, doc/, runs/ and a reason text in signoff/hdrr.toml, none of them
+an input to a stage. In run 13's clone, moved to 7b90ac2 with its build
+folder kept, ``signoff run signoff/hdrr.toml -D build=build/hdrr -j 8
+--out build/signoff/release --release`` ran from 23:17 to 23:29 UTC and
+passed the release bars::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hdrr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv, which
+run 13 wrote.
 
 Run 14: release 1.0 rebuilt
 ===========================
@@ -257,6 +275,13 @@ final                       48         53
 
 What was not checked
 --------------------
+
+Sign-off's DRC deck found 22 markers of GATE.S.1 (gate spacing) in run 13,
+a rule with no marker in run 14. It does not judge the rule, which stock
+blocks break too. All 22 lie in the top row at x = 10.68 to 10.76 um and
+11.27 to 11.36 um, where a FILLERxp5 stands between a TIEHIx1 and a hold
+buffer, and between two hold buffers. The cause was not traced further, and
+no other FILLERxp5 was checked.
 
 Run 13 was not rebuilt a second time, so its checkpoints were not compared
 byte for byte with another build of the same commit. Run 11's database was

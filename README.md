@@ -21,10 +21,14 @@ routing layers M2 to M7 of the same database.
 
 ## Release 1.1
 
-Release 1.1 is the database of run 13: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout and an empty build folder at
-7dcdfda that reached SIGNOFF PASS with every goal and every own check
-passing (runs/release-1.1.rst). It changes the flow only; the RTL is the
+Release 1.1 is commit 7b90ac2: the database of run 13, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty
+build folder at 7dcdfda that reached SIGNOFF PASS with every goal and every
+own check passing. 7b90ac2 differs from 7dcdfda only in documents, runs/
+and a reason text in signoff/hdrr.toml, none of them an input to a stage.
+Run 15, `signoff run signoff/hdrr.toml --release` on run 13's build at
+7b90ac2, passed the release bars (29 checks, the lock and the record
+against runs/signoff.csv among them; runs/release-1.1.rst). It changes the flow only; the RTL is the
 same as in 1.0 (ddac591), and so is the locked testbench.
 
 What changed from 1.0:
@@ -53,14 +57,14 @@ What changed from 1.0:
   lanes no longer set the block's worst setup (+10.1 ps at tx0, was +4.2).
 * signoff/hdrr.toml holds the release's cell-area goal, at most 8,600 um2.
 
-Release 1.0 is rebuilt from its own commit: `git checkout 2950f93` (tag
-v1.0), then `make signoff` with build/ pointing at an empty folder. Run 14
-did so beside run 13 and reached SIGNOFF PASS with the same 16 recorded
+Release 1.0 is rebuilt from its own commit: `git checkout 2950f93`, then
+`make signoff` with build/ pointing at an empty folder. Run 14 did so
+beside run 13 and reached SIGNOFF PASS with the same 16 recorded
 figures as run 11 (runs/release-1.1.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit 2950f93, tagged v1.0: the database of run 11, one
+Release 1.0 is commit 2950f93: the database of run 11, one
 `make signoff` from a clean checkout and an empty build folder at 225fcda
 that reached SIGNOFF PASS with every own check passing, and its hand-off
 (`make handoff`, described in doc/integration.rst). Run 12, the release
@@ -126,8 +130,10 @@ as sign-off does, and the shift SDC sets scan_en after the port budgets, so
 our reports and sign-off count the port budgets from the same register.
 
 What the sign-off does not cover, as its notes say: its DRC deck ran on 48
-of the die's 240 windows, and 35,617 markers in 15 rules that stock blocks
-break too are not judged; ASAP7 has no LVS deck, so the GDS's metal and vias
+of the die's 240 windows, and 35,617 markers in 16 rules that stock blocks
+break too are not judged (22 of them, of GATE.S.1, are new against 1.0 and
+lie in the top row around a half-width filler, runs/release-1.1.rst); ASAP7
+has no LVS deck, so the GDS's metal and vias
 were traced to the cells' pins without device extraction; the SRAM and
 register-file macros are black boxes with typical timing views and a given 4
 mW each on top of their Liberty power, so their paths, power and drop are
