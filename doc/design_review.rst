@@ -8,7 +8,11 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below has a failing case, a severity, the fix taken (or the
 reason for none) and the test or run that covers it. R1 to R14 come from the
 first round. R15 and R16 come from a second reading of the plan and the
-requirements.
+requirements. R17 to R19 come from reading the work order of release 1.2
+(clock gating of the SRAMs, the engine and the pixel path) against the
+specification, the RTL and the tree stage, before the RTL changed. R20 to
+R28 come from a review of that change by a reviewer who had no part in it
+and read only the requirements, the specification and the change itself.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +158,125 @@ requirements.
      - bench run ``commits`` (a STATUS read in the next transfer after
        COMMIT, and a COMMIT just before an older regeneration completes),
        and the workload's regen_clocks.
+   * - R17
+     - A gate inside the SRAM wrapper leaves the macro's clock pin on the
+       gate's output. The tree stage takes the macro pins off before the
+       tree and hangs each on a register leaf afterwards, which the gate's
+       output is not, so the stage stops. Hung on a leaf as it stands, an
+       ICGx1 drives the 25 fF pin in about 170 ps, with a transition near the
+       320 ps limit. Even a buffered gate below today's leaf puts the pins at
+       370 to 380 ps, over the 350 ps insertion limit and about 33 ps after
+       the registers that feed the macros' 370 inputs at FF.
+     - serious
+     - The gate's clock pin comes off the tree instead. The gate becomes an
+       ICGx4 next to the macro pin and hangs on the tree net whose arrival
+       plus the gate's delay comes nearest the pin's old leaf (Clocking).
+     - the tree stage's log (each pin against its leaf), sign-off clocks
+       (skew and insertion), ``make hold-buffers`` (macro inputs).
+   * - R18
+     - Gating the transmit lanes' output registers on DE holds the last
+       active word's data on tx*_data as DE falls, which the bench rejects,
+       and leaves them unknown after reset. The tree stage builds each lane's
+       leaf from the net that feeds most of its registers, so clk_txN, DE,
+       HSYNC and VSYNC would be gated with them.
+     - serious
+     - The lanes' output registers and the DE, HSYNC, VSYNC and valid delay
+       lines stay on the free-running clock.
+     - bench runs (blank-word checks on every lane), ``make xcheck``.
+   * - R19
+     - A register-to-register hop between two differently gated leaves picks
+       up their skew. The pixel path has about 800 such hops in its pure
+       delays at FRAC_W 12, and the 1.1 release saved about 1.1 hold buffers
+       for each link moved off a leaf boundary, so gating every stage could
+       add about 900 hold buffers against the 569 left under 6,750.
+     - moderate
+     - Only stages whose logic computes are gated. The pure delays stay
+       ungated and are listed under Ungated registers.
+     - ``make hold-buffers`` on the release run.
+   * - R20
+     - The tree stage put each table SRAM's gate 1.5 um west of the macro's
+       clock pin. Two banks are placed MY with their pins on the east edge,
+       so their gates landed inside the macro, and the others inside the
+       keep-out, and the gate's delay was measured there before legalization
+       moved it.
+     - moderate
+     - The gate stands just outside the keep-out on the side that the pin
+       faces and is legalized before its delay is measured.
+     - the tree stage's log and check_placement, sign-off placement.
+   * - R21
+     - A gate hung on a trunk net adds its pin and wire to a net that drives
+       other buffers and moves every leaf below it, and nothing reported the
+       skew afterwards. The pin's reference is the ungated leaf beside the
+       macro, although the registers that launch into the macro (the index
+       and the engine's memory controls) are now behind gates.
+     - moderate
+     - The stage prints each pin's arrival against its leaf and the tree's
+       latency at its end, and the timing report holds skew and insertion to
+       80 and 350 ps on the routed database. The reference stays the
+       ungated leaf, and the hold cost at the macro inputs is measured.
+     - ``make timing-report``, ``make hold-buffers`` (macro inputs class
+       against run 13).
+   * - R22
+     - About 1,950 pixel-path flops moved behind 26 stage gates, so every
+       computing-stage boundary is now a hop between two gated leaves, and
+       the hold margin, hold-loss tables, skew and insertion all predate the
+       change.
+     - moderate
+     - Measured again on the release run. The trial runs of the change
+       showed the tree builder leaving each small gate's own delay out of
+       its branch, which the tree stage now corrects (Clocking).
+     - ``make reports`` (hold loss), ``make hold-buffers``, ``make
+       timing-report`` on the release run.
+   * - R23
+     - A gate held open (an enable stuck at 1, a bank's chip enable back at
+       1, a drain window of 0) changes nothing at the pins, so the bench,
+       the mutant check and equivalence cannot see it.
+     - moderate
+     - No change to the locked bench. The specification says which checks
+       show the gates (Clock gating and test), and survivors of that kind
+       are listed with their reason.
+     - sign-off power, ``make clock-gating``, sign-off mutants.
+   * - R24
+     - The specification gave the macro's 1.345 pJ per edge without saying
+       that both edges count, and gave no figure for what the DE gates of
+       the pixel path save (about 0.2 mW at the requirements' frame by its
+       own numbers, against their hold cost).
+     - minor
+     - Both edges are named. The saving is measured by sign-off's power
+       groups on the release run.
+     - sign-off power on the release run against run 13.
+   * - R25
+     - The three-bit rule counts only the cycles in which a group holds. The
+       AHB address index's gate is open in almost every hclk cycle, so it
+       saves area and no power.
+     - minor
+     - The specification states the rule as one of width and names the
+       index as a gate that saves area only.
+     - none needed.
+   * - R26
+     - The claim that every engine register behind the new gates holds the
+       value of a free-running clock after the drain window rests on the
+       operand multiplexers' idle values, which the change does not show.
+     - minor
+     - A cycle-by-cycle comparison of the gated engine with an ungated copy
+       through random commits, restarts, idle gaps and resets of one to four
+       cycles showed no mismatch at 23 cycles (nor at 22) and failed at 21.
+       That comparison was run outside the repository and is not kept.
+     - bench runs ``commits`` and ``pix_reset`` (restart and reset).
+   * - R27
+     - Several figures in the change had no source: the 1.1 release's 1.1
+       hold buffers a link and the 569 left under the ceiling, the merged
+       DE copy, and the counts of ungated groups.
+     - minor
+     - Each figure names its run (run 13 for the 1.1 figures), and the
+       counts come from ``make clock-gating`` on the release run.
+     - ``make clock-gating`` on the release run.
+   * - R28
+     - The change edits rtl/ in place although the RTL was frozen at
+       ddac591.
+     - moderate
+     - Release 1.2 reopens the freeze for this change, names its reason
+       (the power and clock-gating records of release 1.1) and freezes the
+       RTL again at its own commit. Release 1.1 stays buildable from its
+       commit.
+     - the release run from a clean checkout.

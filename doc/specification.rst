@@ -96,11 +96,22 @@ Each table has two banks, A and B. The active bank is read by the pixel path
 and the idle bank belongs to the table synthesis engine. ``bank_sel`` names
 the active bank (0 for A) and changes only at a set swap.
 
-The pixel path reads the active bank in every cycle, blanking included, at
-``Y'post >> 2`` held in cycle 5. A copy of ``bank_sel`` taken with the same
-word selects the macro output in cycle 6, so a word's address and data always
-come from one bank. The engine's port reaches the idle bank through the same
-multiplexers, and its read data comes back in the cycle after the read.
+The pixel path reads the active bank at ``Y'post >> 2`` held in cycle 5, for
+a word with DE high only (``table_read``, the DE bit held beside it). A copy
+of ``bank_sel`` taken with the same word selects the macro output in cycle 6,
+so a word's address and data always come from one bank. The engine's port
+reaches the idle bank through the same multiplexers, and its read data comes
+back in the cycle after the read.
+
+Each 256x64 macro is clocked through a clock gate of its own whose enable is
+the macro's chip enable, so a macro is clocked only in cycles that read or
+write it. Its view charges 1.345 pJ on each rising and each falling edge of
+its clock pin, accessed or not, so an idle bank or the forward-curve memory
+would otherwise cost 3.2 mW at 1,188 MHz.
+In a cycle without an access the macro keeps its output word. A blank word
+therefore carries the last active word's table value down the path, or an
+unknown value before the first active word after reset, and no pin depends on
+it, because the lanes send 0 whenever DE is low.
 
 Chroma path
 -----------
@@ -500,10 +511,22 @@ set and clear, and they are not scanned.
 Clock gating and test
 =====================
 
-Every register group that has a load enable is clocked through a clock gate
-whose enable is the load enable OR the domain's reset, so a gated group still
-sees its synchronous reset, apart from four small groups listed under
-Ungated registers. The gate's test enable is scan_en.
+Every register group of three bits or more that has a load enable is clocked
+through a clock gate whose enable is the load enable OR the domain's reset,
+so a gated group still sees its synchronous reset. The gate's test enable is
+scan_en. Narrower groups keep their load enable in a multiplexer, because
+below three bits a gate costs more than it saves. An ICGx1 takes 0.262 um2
+and loads the clock with 2.14 fF, where a load enable in the data path costs
+one AO22x1 (0.131 um2) a bit and a scan flop's clock pin is 0.46 fF. At SS
+(0.63 V) each flop's clock pin takes about 0.57 fJ a cycle, 0.39 fJ inside
+the flop and 0.18 fJ on the wire, and a closed gate about 1.0 fJ, 0.16 fJ
+inside and 0.85 fJ on its own clock pin. A two-bit group therefore breaks
+even in area and saves almost no clock power, with a tree branch of its own
+on top, while a three-bit group saves 0.13 um2 and about 0.7 fJ a cycle
+while it holds. The rule is one of width, as a synthesis tool's minimum bit
+width is, so a group whose gate is open in most cycles, such as the AHB
+address index that loads whenever HREADYOUT is high, saves area but no
+power.
 
 In the shift mode test_mode and scan_en are 1, and the clock multiplexers on
 clk_rx and hclk select clk_pix, so every register runs from the clk_pix pin
@@ -529,45 +552,98 @@ functional loads, and goes where it served the scan link alone.
 Groups that hold data only (the holding, committed and active variable sets)
 have no reset, so their gates open on the load alone.
 
+Gates on the macros, the engine and the pixel path
+--------------------------------------------------
+
+Three kinds of gate stop clocks that run without doing work.
+
+==================  =====  ===================================  ==============================
+group               gates  enable                               registers
+==================  =====  ===================================  ==============================
+table SRAMs         5      the macro's chip enable (an access)  the five 256x64 macros
+engine              4      ``engine_enable``                    divider, multiply-add,
+                                                                sequencer, point counts
+luma path           3      DE of the word entering the stage    cycles 4, 5 and 7
+chroma path         3      DE of the word entering the stage    cycles 7, 8 and 9
+reconstruction      20     DE of the word entering the stage    cycles 10 to 29, all colours
+==================  =====  ===================================  ==============================
+
+The active bank of each table is read only for a word with DE high, and an
+idle bank or the forward-curve memory only when the engine reads or writes
+it (Tables).
+
+The engine's divider and multiply-add carry no valid bits, so their stages
+run on for a drain window after the work ends. ``engine_enable`` is
+``engine_on OR start OR rst``, where ``engine_on`` is high from the start
+pulse through busy and for 23 cycles (the multiply-add's 6 and the
+divider's 17) after busy falls or the reset ends. From the cycle after the
+last phase the operands are constant (phase IDLE, OP_NONE, count 0), so by the
+end of the window every register behind these gates holds the value that
+it would keep on a free-running clock, and stopping the clock changes
+nothing. A start pulse opens the gates in its own cycle, so a commit, a
+restart while busy and a reset behave as before. The point counts and
+saturation end values follow the committed set, which changes only on the
+edge that raises the start pulse, so they take a new set with their gate
+open.
+
+In the pixel path, a stage whose logic computes loads only when the word
+entering it has DE high. Each gate's enable is the DE bit one cycle earlier,
+straight from a register of the sync delay line, so the enable path is
+short although the gate is clocked ahead of its registers. The chroma path
+keeps a three-bit copy of that delay line (``de_delay``), which synthesis
+merges with the luma path's. Through blanking a gated stage holds the last
+active word's values, and after reset it holds unknown values until the
+first active word. No pin sees either, because the lanes send 0 whenever DE
+is low and ``valid`` and DE come from registers with a reset. Every word
+meets its own data, because each gated stage loads for the same words as
+the stage before it and the pure delays load every cycle.
+
+The bench sees a gate only where its enable is wrong for an active word. A
+gate held open (an enable stuck at 1, or a table bank's chip enable back at
+1) changes nothing at the pins, so no pin-level test or mutant can catch it,
+and equivalence compares the function only. The sign-off power figure and
+``make clock-gating`` on the final database are what show that the gates
+are there and close.
+
 Ungated registers
 -----------------
 
-About half of the flip-flops are clocked through a clock gate (4,671 of
-9,123 in run 9, behind 101 gates), nearly all of them in the variable sets
-and the table synthesis engine. The others run on the plain clock of their
-domain, for the reasons below. ``make clock-gating`` counts them on the
-final database.
+The registers below run on the plain clock of their domain. ``make
+clock-gating`` counts them on the final database.
 
 =================================  =========  ==================================================
 group                              registers  reason
 =================================  =========  ==================================================
-pixel path, cycles 3 to 30 (luma,  2,909      no enable: every word, blanking included, moves
-chroma, reconstruction, lanes)                one stage a cycle and the pipeline never stalls
+DE, HSYNC, VSYNC and valid delay   107        they carry blanking and the lanes' timing, and
+lines of the pixel path                       drive the stage gates
+pure delays of the pixel path      797        a register-to-register hop between two gated
+(luma, U, V, entry, flags,                    leaves picks up their skew, and the 1.1 release
+radicand, fraction, base)                     saved about 1.1 hold buffers for each link moved
+                                              off a leaf boundary, so these 800 hops could cost
+                                              about 900 buffers against the 569 left under the
+                                              ceiling
+bank select at the macro outputs   1          it steers the engine's read-back of the idle bank
+                                              and carries state across words
+transmit lane output registers     53         they send 0 in blanking, and each lane's leaf
+                                              also gives its forwarded clock
 capture registers at the input     34         the pins are taken on every clk_rx edge
 pins
 buffer output word and read-side   36         a word or a blank word leaves every cycle
 control
-engine divider and multiply-add    1,227      no valid bits: the schedule takes each result at
-pipelines                                     a fixed cycle, and with the engine idle their
-                                              operands stay constant
-engine sequencer, schedule         111        change every cycle while the engine runs
-decodes, memory controls
-engine point counts and            39         recomputed every cycle from the committed set
-saturation end values
-AHB data phase and address index   14         decoded every hclk cycle
-handshake, sequence and swap       27         one to three bits each, where a gate costs more
-state                                         than the multiplexer it replaces
+engine gather count                2          narrower than three bits
+AHB data phase                     7          decoded every hclk cycle
+handshake, sequence and swap       24         one or two bits each, narrower than three bits
+state (sequence numbers 4 x 2)
 synchronizers and reset copies     55         they sample the other domain on every edge, and
                                               the reset synchronizers have asynchronous set
                                               and clear
 =================================  =========  ==================================================
 
-Blanking takes 16% of the clk_pix cycles, so a gate on DE could stop the
-pipeline's clock for at most that share. Four small groups that load on an
-enable keep it in a multiplexer instead of a gate: the sequence numbers
-(8 bits), the window count (3), the AHB address index (7) and the engine's
-gather count (2). They fall short of the rule above, and the RTL is frozen,
-so they stay as they are.
+The register file is not gated on either side. Every word, blank ones
+included, is written on its clk_rx edge, because the sync bits travel in
+the word, and the read side delivers one word every clk_pix cycle once the
+buffer runs. A gate would stop either clock only while the buffer refills
+after a reset.
 
 Size
 ====
@@ -628,11 +704,33 @@ Clocking
 clk_pix drives the pipeline, the engine, the clk_pix side of the handshake
 and the read side of the buffer. Its tree is built with LVT buffers on M5
 wiring estimates, with the root buffers moved to the pin once the tree is
-built, so that the pin's own driver sees one load. The SRAM clock pins are
-taken off the tree before it is built and hung on the nearest ungated leaf
-of their own clock afterwards, so the macros are clocked with the registers
-around them rather than on a macro tree of their own. The target is 80 ps of
-skew and 350 ps of insertion at SS.
+built, so that the pin's own driver sees one load. The register file's
+clock pins are taken off the tree before it is built and hung on the nearest
+ungated leaf of their own clock afterwards, so the macro is clocked with the
+registers around it rather than on a macro tree of its own. The target is
+80 ps of skew and 350 ps of insertion at SS.
+
+The tree builder hangs a clock gate on the tree as one more sink and
+leaves the gate's own delay out of its branch. In the trial runs of release
+1.2 the registers behind a gate of a few dozen flops therefore came about
+45 ps after the free-running ones, with 94 ps of skew at placement (runs/,
+release 1.2). Once the tree is built, each clk_pix gate whose registers
+stand more than 20 ps from the median of the free-running registers moves
+to the tree net within 40 um whose arrival brings them nearest it, at most
+three gates a net, in two rounds. A move stays only if it brings the gate's registers
+at least 5 ps nearer and makes neither the earliest nor the latest register
+of the tree worse, since a gate's pin and wire on a trunk net delay all
+below it.
+
+A table SRAM's gate comes off the tree instead of its pin. Afterwards the
+gate takes an ICGx4 next to the macro's clock pin, whose 25 fF an ICGx1
+would drive in about 170 ps, and hangs on the tree net whose arrival plus the
+gate's own delay comes nearest the leaf that the pin would have taken. A
+leaf alone would put the pins some 60 ps late, near the insertion limit and
+behind the registers that feed the macros' 370 inputs, and each ps there
+costs hold buffers at FF. The stage measures the gate's delay on the leaf,
+tries the four nets whose estimate comes nearest, and prints each pin's
+arrival against its leaf.
 
 clk_rx has a short local tree. The 33 capture registers of the input lane
 sit on one leaf of their own next to the input pins, which keeps the capture

@@ -312,6 +312,7 @@ module hdrr #(
 
     // Luma path
     logic [9:0]         luma_index;
+    logic               luma_table_read;
     logic signed [10:0] chroma_u;
     logic signed [10:0] chroma_v;
     logic [2:0]         luma_sync;
@@ -321,6 +322,7 @@ module hdrr #(
     hdrr_luma u_luma (
         .clk          (clk_pix),
         .rst          (rst_pix),
+        .scan_en      (scan_en),
         .word         (eb_word),
         .word_valid   (eb_word_valid),
         .active_valid (active_valid),
@@ -328,6 +330,7 @@ module hdrr #(
         .inj_b        (inj_b),
         .bank_sel     (bank_sel),
         .index        (luma_index),
+        .table_read   (luma_table_read),
         .u            (chroma_u),
         .v            (chroma_v),
         .sync         (luma_sync),
@@ -349,7 +352,9 @@ module hdrr #(
     ) u_chroma (
         .clk       (clk_pix),
         .rst       (rst_pix),
+        .scan_en   (scan_en),
         .index     (luma_index),
+        .table_read (luma_table_read),
         .u         (chroma_u),
         .v         (chroma_v),
         .bank_sel  (bank_sel),
@@ -373,6 +378,7 @@ module hdrr #(
     ) u_recon (
         .clk        (clk_pix),
         .rst        (rst_pix),
+        .scan_en    (scan_en),
         .u_scaled   (chroma_u_scaled),
         .v_scaled   (chroma_v_scaled),
         .luma_value (luma_value),

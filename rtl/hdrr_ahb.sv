@@ -171,10 +171,18 @@ module hdrr_ahb #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (hreadyout) begin
-            index <= address_index;
-        end
+    // Address index
+    logic index_clk;
+
+    clock_gate u_index_gate (
+        .clk     (clk),
+        .en      (hreadyout),
+        .scan_en (scan_en),
+        .gclk    (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        index <= address_index;
     end
 
     // Shadow variables

@@ -7,7 +7,9 @@ module hdrr_chroma #(
 ) (
     input  logic                     clk,
     input  logic                     rst,
+    input  logic                     scan_en,
     input  logic [9:0]               index,
+    input  logic                     table_read,
     input  logic signed [10:0]       u,
     input  logic signed [10:0]       v,
     input  logic                     bank_sel,
@@ -102,9 +104,12 @@ module hdrr_chroma #(
     logic [63:0] bank_a_data;
     logic [63:0] bank_b_data;
 
+    // The active bank is read only where the luma path reads, for a word with
+    // DE high.
     sram_256x64 u_bank_a (
         .clk   (clk),
-        .ce    (bank_sel ? tse_ce : 1'b1),
+        .scan_en (scan_en),
+        .ce    (bank_sel ? tse_ce : table_read),
         .we    (bank_sel & tse_we),
         .addr  (bank_sel ? tse_addr : index[9:2]),
         .wdata (tse_wdata),
@@ -113,12 +118,32 @@ module hdrr_chroma #(
 
     sram_256x64 u_bank_b (
         .clk   (clk),
-        .ce    (bank_sel ? 1'b1 : tse_ce),
+        .scan_en (scan_en),
+        .ce    (bank_sel ? table_read : tse_ce),
         .we    (~bank_sel & tse_we),
         .addr  (bank_sel ? index[9:2] : tse_addr),
         .wdata (tse_wdata),
         .rdata (bank_b_data)
     );
+
+    // DE delay line, cycles 6 to 8
+    // table_read is DE of the word at cycle 5.
+    logic [8:6] de_delay;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            de_delay <= '0;
+        end else begin
+            de_delay <= {de_delay[7:6], table_read};
+        end
+    end
+
+    // Stage clocks
+    // As in the luma path, a stage that computes loads only for a word with DE
+    // high, and the pure delays run on the free-running clock.
+    logic beta_clk;
+    logic partial_clk;
+    logic clamp_clk;
 
     // Cycle 6: macro outputs
     // U and V fit in 10 bits, so their sign copies are dropped here.
@@ -150,8 +175,18 @@ module hdrr_chroma #(
 
     assign table_word = bank_sel6 ? bank_b_data : bank_a_data;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_beta_gate (
+        .clk     (clk),
+        .en      (de_delay[6]),
+        .scan_en (scan_en),
+        .gclk    (beta_clk)
+    );
+
+    always_ff @(posedge beta_clk) begin
         beta7 <= table_word[16 * entry6 +: 16];
+    end
+
+    always_ff @(posedge clk) begin
         u7 <= u6;
         v7 <= v6;
     end
@@ -162,7 +197,14 @@ module hdrr_chroma #(
     logic [PRODUCT_W-1:0] v_sum8;
     logic [PRODUCT_W-1:0] v_carry8;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_partial_gate (
+        .clk     (clk),
+        .en      (de_delay[7]),
+        .scan_en (scan_en),
+        .gclk    (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
         {u_carry8, u_sum8} <= scale(beta7, u7);
         {v_carry8, v_sum8} <= scale(beta7, v7);
     end
@@ -174,7 +216,14 @@ module hdrr_chroma #(
     assign u_product = u_sum8 + u_carry8;
     assign v_product = v_sum8 + v_carry8;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_clamp_gate (
+        .clk     (clk),
+        .en      (de_delay[8]),
+        .scan_en (scan_en),
+        .gclk    (clamp_clk)
+    );
+
+    always_ff @(posedge clamp_clk) begin
         u_scaled <= clamp_scaled(u_product);
         v_scaled <= clamp_scaled(v_product);
     end

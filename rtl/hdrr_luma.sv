@@ -6,6 +6,7 @@
 module hdrr_luma (
     input  logic               clk,
     input  logic               rst,
+    input  logic               scan_en,
     input  logic [32:0]        word,
     input  logic               word_valid,
     input  logic               active_valid,
@@ -13,6 +14,7 @@ module hdrr_luma (
     input  logic [15:0]        inj_b,
     input  logic               bank_sel,
     output logic [9:0]         index,
+    output logic               table_read,
     output logic signed [10:0] u,
     output logic signed [10:0] v,
     output logic [2:0]         sync,
@@ -93,6 +95,16 @@ module hdrr_luma (
         end
     end
 
+    // Stage clocks
+    // A stage that computes loads only for a word with DE high and holds the
+    // last active word through blanking, which is safe because the lanes send
+    // 0 for blank words. Each gate's enable is the DE bit one cycle earlier,
+    // straight from a sync register. The word's fields at cycle 3, the pure
+    // delays and the sync and valid bits stay on the free-running clock.
+    logic product_clk;
+    logic index_clk;
+    logic value_clk;
+
     // Cycle 4: partial products of a*U + b*V
     // Four carry-save levels take the eleven rows down to three, and the fifth
     // level is left to cycle 5 because inj_a and inj_b come a long way.
@@ -135,8 +147,18 @@ module hdrr_luma (
     logic [2:0]            sync4;
     logic                  valid4;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_product_gate (
+        .clk     (clk),
+        .en      (sync3[0]),
+        .scan_en (scan_en),
+        .gclk    (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
         product4 <= level4;
+    end
+
+    always_ff @(posedge clk) begin
         luma4 <= luma3;
         u4 <= u3;
         v4 <= v3;
@@ -176,8 +198,18 @@ module hdrr_luma (
                       : (luma_plus_s[12:10] != 3'd0) ? 10'd1023
                       : luma_plus_s[9:0];
 
-    always_ff @(posedge clk) begin
+    clock_gate u_index_gate (
+        .clk     (clk),
+        .en      (sync4[0]),
+        .scan_en (scan_en),
+        .gclk    (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
         index <= index_next;
+    end
+
+    always_ff @(posedge clk) begin
         u <= {u4[9], u4};
         v <= {v4[9], v4};
     end
@@ -196,14 +228,20 @@ module hdrr_luma (
     end
 
     // Table banks
-    // The active bank is read every cycle at index[9:2], and the engine's port
-    // goes to the idle bank.
+    // The active bank is read at index[9:2] only for a word with DE high, the
+    // only words whose table value can reach a pin, and the engine's port goes
+    // to the idle bank. In the other cycles the macro holds its last output,
+    // which only blank words then carry down the path, and the lanes send 0
+    // for them.
     logic [63:0] bank_a_data;
     logic [63:0] bank_b_data;
 
+    assign table_read = sync5[0];
+
     sram_256x64 u_bank_a (
         .clk   (clk),
-        .ce    (bank_sel ? tse_ce : 1'b1),
+        .scan_en (scan_en),
+        .ce    (bank_sel ? tse_ce : table_read),
         .we    (bank_sel & tse_we),
         .addr  (bank_sel ? tse_addr : index[9:2]),
         .wdata (tse_wdata),
@@ -212,7 +250,8 @@ module hdrr_luma (
 
     sram_256x64 u_bank_b (
         .clk   (clk),
-        .ce    (bank_sel ? 1'b1 : tse_ce),
+        .scan_en (scan_en),
+        .ce    (bank_sel ? table_read : tse_ce),
         .we    (~bank_sel & tse_we),
         .addr  (bank_sel ? index[9:2] : tse_addr),
         .wdata (tse_wdata),
@@ -249,7 +288,14 @@ module hdrr_luma (
     assign table_word = bank_sel6 ? bank_b_data : bank_a_data;
     assign tse_rdata = bank_sel6 ? bank_a_data : bank_b_data;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_value_gate (
+        .clk     (clk),
+        .en      (sync6[0]),
+        .scan_en (scan_en),
+        .gclk    (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
         value <= table_word[16 * entry6 +: 16];
     end
 

@@ -11,6 +11,7 @@ module hdrr_recon #(
 ) (
     input  logic                     clk,
     input  logic                     rst,
+    input  logic                     scan_en,
     input  logic signed [FRAC_W+1:0] u_scaled,
     input  logic signed [FRAC_W+1:0] v_scaled,
     input  logic [15:0]              luma_value,
@@ -44,6 +45,24 @@ module hdrr_recon #(
 
     assign sync_out = sync_delay[29];
     assign valid_out = valid_delay[29];
+
+    // Stage clocks, cycles 10 to 29
+    // A stage that computes loads only for a word with DE high and holds the
+    // last active word through blanking, which is safe because the lanes send
+    // 0 for blank words. The gate of cycle N takes DE straight from
+    // sync_delay[N-1]. The delay lines of the luma value, U', V', the branch
+    // flags, the radicand, the table base and the interpolation fraction are
+    // pure delays and stay on the free-running clock.
+    logic [29:10] stage_clk;
+
+    for (genvar cycle = 10; cycle < 30; cycle++) begin : gen_stage_gate
+        clock_gate u_gate (
+            .clk     (clk),
+            .en      (sync_delay[cycle-1][0]),
+            .scan_en (scan_en),
+            .gclk    (stage_clk[cycle])
+        );
+    end
 
     // Luma value delay, cycles 8 to 26
     logic [26:8][15:0] luma_delay;
@@ -107,7 +126,7 @@ module hdrr_recon #(
     logic [2*F+2:0] vv_sum;
     logic [2*F+2:0] vv_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[10]) begin
         uv_sum <= uv_sum_next;
         uv_carry <= uv_carry_next;
         uu_sum <= uu_sum_next;
@@ -128,7 +147,7 @@ module hdrr_recon #(
     assign uu_full = uu_sum + uu_carry;
     assign vv_full = vv_sum + vv_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[11]) begin
         uv <= uv_full[2*F+3:F];
         uu <= uu_full[2*F+2:F];
         vv <= vv_full[2*F+2:F];
@@ -173,7 +192,7 @@ module hdrr_recon #(
 
     logic [5:0][F+19:0] k_partial;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[12]) begin
         k_partial <= {k_carry_next, k_sum_next};
     end
 
@@ -194,7 +213,7 @@ module hdrr_recon #(
 
     assign t_total = t_total_sum + t_total_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[13]) begin
         t_raw <= t_total[F+19:13];
     end
 
@@ -213,17 +232,31 @@ module hdrr_recon #(
     assign full_next = t_negative || t_raw == '0;
     assign t_low_negated = -t_raw[F-1:0];
 
-    logic [F+1:0]      t_value;
-    logic [20:14]      small_delay;
-    logic [20:14]      full_delay;
-    logic [20:14][F-1:0] radicand_delay;
+    logic [F+1:0] t_value;
+    logic         small14;
+    logic         full14;
+    logic [F-1:0] radicand14;
+
+    always_ff @(posedge stage_clk[14]) begin
+        t_value <= t_value_next;
+        small14 <= small_next;
+        full14 <= full_next;
+        radicand14 <= full_next ? '0 : t_low_negated;
+    end
+
+    // Branch flags and radicand delay, cycles 15 to 20
+    logic [20:15]        small_delay;
+    logic [20:15]        full_delay;
+    logic [20:15][F-1:0] radicand_delay;
+    logic [20:14][F-1:0] radicand_stage;
 
     always_ff @(posedge clk) begin
-        t_value <= t_value_next;
-        small_delay <= {small_delay[19:14], small_next};
-        full_delay <= {full_delay[19:14], full_next};
-        radicand_delay <= {radicand_delay[19:14], full_next ? '0 : t_low_negated};
+        small_delay <= {small_delay[19:15], small14};
+        full_delay <= {full_delay[19:15], full14};
+        radicand_delay <= {radicand_delay[19:15], radicand14};
     end
+
+    assign radicand_stage = {radicand_delay, radicand14};
 
     // Square root of (One - T) << F, cycles 15 to 21
     //
@@ -282,7 +315,7 @@ module hdrr_recon #(
             assign remainder = '0;
             assign root = '0;
         end else if (stage_starts(step)) begin : gen_held
-            always_ff @(posedge clk) begin
+            always_ff @(posedge stage_clk[14+STAGE]) begin
                 remainder <= gen_root_step[step-1].remainder_next;
                 root <= gen_root_step[step-1].root_next;
             end
@@ -291,7 +324,7 @@ module hdrr_recon #(
             assign root = gen_root_step[step-1].root_next;
         end
 
-        assign radicand = {radicand_delay[14+STAGE], {F{1'b0}}};
+        assign radicand = {radicand_stage[14+STAGE], {F{1'b0}}};
         assign trial = {remainder, radicand[PAIR+1:PAIR]};
         assign subtrahend = {root, 2'b01};
         assign difference = {1'b0, trial} - {1'b0, subtrahend};
@@ -368,9 +401,12 @@ module hdrr_recon #(
     assign t_index = t_value[F+1:G];
     assign table_entry = {t_index[6], t_index[5] | !t_index[6], t_index[4:0]} - 7'd32;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[15]) begin
         base <= BASE_TABLE[table_entry*(F+1)+:F+1];
         delta <= DELTA_TABLE[table_entry*DW+:DW];
+    end
+
+    always_ff @(posedge clk) begin
         fraction <= t_value[G-1:0];
     end
 
@@ -394,9 +430,12 @@ module hdrr_recon #(
     logic [G+DW-1:0] step_carry;
     logic [17:16][F:0] base_delay;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[16]) begin
         step_sum <= step_sum_next;
         step_carry <= step_carry_next;
+    end
+
+    always_ff @(posedge clk) begin
         base_delay <= {base_delay[16], base};
     end
 
@@ -406,14 +445,14 @@ module hdrr_recon #(
 
     assign step_full = step_sum + step_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[17]) begin
         correction <= step_full[G+DW-1:G];
     end
 
     // r, cycle 18
     logic [F:0] rsqrt;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[18]) begin
         rsqrt <= base_delay[17] - (F + 1)'(correction);
     end
 
@@ -450,7 +489,7 @@ module hdrr_recon #(
     logic [2*F+1:0] vr_sum;
     logic [2*F+1:0] vr_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[19]) begin
         ur_sum <= ur_sum_next;
         ur_carry <= ur_carry_next;
         vr_sum <= vr_sum_next;
@@ -466,7 +505,7 @@ module hdrr_recon #(
     assign ur_full = ur_sum + ur_carry;
     assign vr_full = vr_sum + vr_carry;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[20]) begin
         u_rsqrt <= ur_full[2*F+1:F];
         v_rsqrt <= vr_full[2*F+1:F];
     end
@@ -476,7 +515,7 @@ module hdrr_recon #(
     logic [F+1:0] u_kept;
     logic [F+1:0] v_kept;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[21]) begin
         s0 <= small_delay[20] ? {full_delay[20], gen_root_step[F-1].root_next[F-1:0]} : '0;
         u_kept <= small_delay[20] ? u_delay[20] : u_rsqrt;
         v_kept <= small_delay[20] ? v_delay[20] : v_rsqrt;
@@ -523,7 +562,7 @@ module hdrr_recon #(
 
         logic [5:0][F+18:0] partial;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[22]) begin
             partial <= {product_carry_next, product_sum_next};
         end
 
@@ -544,14 +583,14 @@ module hdrr_recon #(
 
         assign total = total_sum + total_carry;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[23]) begin
             mixed <= total[F+18:12];
         end
 
         // Clamp to [0, 2 One - 1], cycle 24
         logic [F:0] level;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[24]) begin
             if (mixed[F+6]) begin
                 level <= '0;
             end else if (|mixed[F+5:F+1]) begin
@@ -580,14 +619,14 @@ module hdrr_recon #(
         logic [2*F+1:0] square_full;
         logic [F+1:0]   squared;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[25]) begin
             square_sum <= square_sum_next;
             square_carry <= square_carry_next;
         end
 
         assign square_full = square_sum + square_carry;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[26]) begin
             squared <= square_full[2*F+1:F];
         end
 
@@ -613,18 +652,18 @@ module hdrr_recon #(
         logic [17:0]   scaled;
         logic [15:0]   result;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[27]) begin
             scale_sum <= scale_sum_next;
             scale_carry <= scale_carry_next;
         end
 
         assign scale_full = scale_sum + scale_carry;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[28]) begin
             scaled <= scale_full[F+17:F];
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[29]) begin
             result <= (|scaled[17:16]) ? 16'hffff : scaled[15:0];
         end
     end

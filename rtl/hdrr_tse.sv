@@ -103,8 +103,52 @@ module hdrr_tse #(
     assign sat_y = set[38:33];
     assign tf_c = set[54:39];
 
-    // Derived once from the set, which stays unchanged while the engine runs
-    always_ff @(posedge clk) begin
+    // Engine clock. The pipelines carry no valid bits, so after busy falls,
+    // and after a reset, the clock runs on until the last operation has left
+    // the multiply-add and the divider. Every register behind these gates
+    // then holds the value it would keep on a free-running clock. The enable
+    // and its count sit behind the gate that they open, which is safe because
+    // both rest at zero once the window has passed.
+    localparam int DRAIN_CYCLES = MAC_LATENCY + DIV_LATENCY;
+
+    logic       engine_on;
+    logic [4:0] drain_count;
+    logic       engine_enable;
+    logic       control_clk;
+
+    assign engine_enable = engine_on || start || rst;
+
+    clock_gate u_control_gate (
+        .clk     (clk),
+        .en      (engine_enable),
+        .scan_en (scan_en),
+        .gclk    (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+        if (rst || start || busy) begin
+            engine_on <= 1'b1;
+            drain_count <= 5'(DRAIN_CYCLES);
+        end else begin
+            engine_on <= (drain_count > 5'd1);
+            if (drain_count != '0) begin
+                drain_count <= drain_count - 5'd1;
+            end
+        end
+    end
+
+    // Derived once from the set. The set changes only on the edge that raises
+    // the start pulse, so these registers take it with their gate open.
+    logic points_clk;
+
+    clock_gate u_points_gate (
+        .clk     (clk),
+        .en      (engine_enable),
+        .scan_en (scan_en),
+        .gclk    (points_clk)
+    );
+
+    always_ff @(posedge points_clk) begin
         ft_points <= (set[5] > 16'd10) ? 4'd10 : set[5][3:0];
         sat_points <= (set[26] > 16'd6) ? 3'd6 : set[26][2:0];
     end
@@ -134,7 +178,7 @@ module hdrr_tse #(
     end
 
     // Phase end is decoded a cycle early
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || start) begin
             phase_end <= 1'b0;
         end else begin
@@ -142,7 +186,7 @@ module hdrr_tse #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             phase <= IDLE;
             busy <= 1'b0;
@@ -226,7 +270,7 @@ module hdrr_tse #(
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             mac_op <= OP_NONE;
         end else if (start) begin
@@ -387,8 +431,18 @@ module hdrr_tse #(
         endcase
     end
 
+    // Multiply-add pipeline
+    logic mac_clk;
+
+    clock_gate u_mac_gate (
+        .clk     (clk),
+        .en      (engine_enable),
+        .scan_en (scan_en),
+        .gclk    (mac_clk)
+    );
+
     hdrr_tse_mac u_mac (
-        .clk        (clk),
+        .clk        (mac_clk),
         .a          (mac_a),
         .b          (mac_b),
         .c          (mac_c),
@@ -455,8 +509,18 @@ module hdrr_tse #(
         endcase
     end
 
+    // Divider pipeline
+    logic div_clk;
+
+    clock_gate u_div_gate (
+        .clk     (clk),
+        .en      (engine_enable),
+        .scan_en (scan_en),
+        .gclk    (div_clk)
+    );
+
     hdrr_tse_div u_div (
-        .clk         (clk),
+        .clk         (div_clk),
         .numerator   (div_numerator),
         .denominator (div_denominator),
         .quotient    (quotient)
@@ -534,7 +598,7 @@ module hdrr_tse #(
     logic [15:0] sat_first;
     logic [15:0] sat_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge points_clk) begin
         sat_first <= (sat_points == '0) ? 16'd4096 : sat_y[0];
         sat_last <= (sat_points == '0) ? 16'd4096 : sat_y[sat_points - 3'd1];
     end
@@ -678,12 +742,12 @@ module hdrr_tse #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         below <= (phase == TABLES) ? {4'd0, sat_below} : ft_below;
     end
 
     // In phase 0 the same register numbers the knots of the stream
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (!in_constants) begin
             segment <= ones(below);
         end else if (constants_cycle == 6'(FT_KNOT - 1) || constants_cycle == 6'(SAT_KNOT - 1)) begin
@@ -858,7 +922,7 @@ module hdrr_tse #(
     logic             step_emit;
 
     // Walk cycles are decoded a cycle early. A step's first cycle has an even count.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || start) begin
             walk_init <= 1'b0;
             walk_first <= 1'b0;
@@ -991,7 +1055,7 @@ module hdrr_tse #(
     logic                   base_clk;
     logic [15:0]            inverse_value;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || start) begin
             emit_line <= '0;
             advance_line <= '0;
@@ -1079,7 +1143,7 @@ module hdrr_tse #(
     assign quarter = period[1:0];
 
     // Requests tied to a period are decoded one slot early, within the same period
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || start) begin
             fwd_write <= 1'b0;
             luma_read <= 1'b0;
@@ -1143,7 +1207,7 @@ module hdrr_tse #(
     end
 
     // Memory controls, registered at the macro inputs
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || start) begin
             fwd_ce <= 1'b0;
             fwd_we <= 1'b0;
@@ -1163,7 +1227,7 @@ module hdrr_tse #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             fwd_addr <= '0;
             luma_addr <= '0;
@@ -1182,6 +1246,7 @@ module hdrr_tse #(
     // Forward-curve memory
     sram_256x64 u_fwd (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (fwd_ce),
         .we    (fwd_we),
         .addr  (fwd_addr),

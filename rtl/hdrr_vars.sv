@@ -92,13 +92,27 @@ module hdrr_vars #(
     always_ff @(posedge clk) begin
         if (rst) begin
             window_open <= 1'b0;
-            window_count <= 3'd0;
         end else if (capture) begin
             window_open <= 1'b1;
-            window_count <= 3'd0;
         end else if (accept | ~req_sync) begin
             window_open <= 1'b0;
-        end else if (window_open) begin
+        end
+    end
+
+    // Window count
+    logic window_count_clk;
+
+    clock_gate u_window_count_gate (
+        .clk     (clk),
+        .en      (rst | capture | (window_open & req_sync & ~accept)),
+        .scan_en (scan_en),
+        .gclk    (window_count_clk)
+    );
+
+    always_ff @(posedge window_count_clk) begin
+        if (rst | capture) begin
+            window_count <= 3'd0;
+        end else begin
             window_count <= window_count + 3'd1;
         end
     end
