@@ -712,15 +712,18 @@ registers around it rather than on a macro tree of its own. The target is
 
 The tree builder hangs a clock gate on the tree as one more sink and
 leaves the gate's own delay out of its branch. In the trial runs of release
-1.2 the registers behind a gate of a few dozen flops therefore came about
+1.2 the registers behind a gate of a few dozen flops therefore came up to
 45 ps after the free-running ones, with 94 ps of skew at placement (runs/,
 release 1.2). Once the tree is built, each clk_pix gate whose registers
-stand more than 20 ps from the median of the free-running registers moves
-to the tree net within 40 um whose arrival brings them nearest it, at most
-three gates a net, in two rounds. A move stays only if it brings the gate's registers
-at least 5 ps nearer and makes neither the earliest nor the latest register
-of the tree worse, since a gate's pin and wire on a trunk net delay all
-below it.
+reach outside a window from 30 ps before to 35 ps after the median of the
+free-running registers moves to the tree net within 40 um that brings them
+back inside, at most three gates a net, in two rounds. A move stays only if
+it brings the gate's registers at least 3 ps nearer the window and makes
+neither the earliest nor the latest register of the tree worse, since a
+gate's pin and wire on a trunk net delay all below it. The window keeps the
+moves short. A trial that moved every gate to the median instead reached
+57 ps of skew at placement but lost 21.5 ps of setup at global route, on
+paths into the moved registers.
 
 A table SRAM's gate comes off the tree instead of its pin. Afterwards the
 gate takes an ICGx4 next to the macro's clock pin, whose 25 fF an ICGx1

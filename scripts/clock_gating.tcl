@@ -204,6 +204,30 @@ dict for {source count} $sources {
     puts "  $source $count"
 }
 
+# Macro clock pins
+puts ""
+puts "macro clock pins:"
+set macro_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            error "the clock pin [[$iterm getMTerm] getName] of [$inst getName] is not connected"
+        }
+        lassign [clock_source [$iterm getNet]] kind source
+        puts "  [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] | $kind $source"
+        incr macro_pins
+    }
+}
+if {!$macro_pins} {
+    error "no macro clock pins in $database"
+}
+
 puts ""
 puts "ungated groups (unit, group, clock source, registers):"
 foreach key [lsort -index 1 [lsort -index 0 [dict keys $groups]]] {

@@ -106,3 +106,10 @@ mode = "func"
 [[goal]]
 figure = "cell_area_um2"
 max = 8600
+
+# Release 1.2: power on the workload at SS at most 52.0 mW (release 1.1, run
+# 13: 63.9), with the table SRAMs, the idle engine and the pixel path in
+# blanking behind clock gates.
+[[goal]]
+figure = "power_mw"
+max = 52.0

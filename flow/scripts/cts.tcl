@@ -51,21 +51,36 @@ proc most_common {names} {
 # The tree builder puts every macro on a macro tree of its own, which clocks
 # the SRAMs well ahead of their channel registers and costs hundreds of hold
 # buffers. Their clock pins are taken off before the tree is built and hung on
-# the register tree afterwards.
+# the register tree afterwards. A table SRAM is clocked through a gate of its
+# own, so its gate's clock pin comes off instead, and the gate keeps the
+# macro pin as its only load.
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set gate_clock [$gate findITerm CLK]
+            if {[llength [[$iterm getNet] getITerms]] != 2} {
+                error "the gate of [$inst getName] drives more than its macro"
+            }
+            lappend macro_gates [list $gate $iterm [$gate_clock getNet]]
+            $gate_clock disconnect
+        } else {
             lappend macro_clock_pins [list $iterm [$iterm getNet]]
             $iterm disconnect
         }
     }
 }
-if {[llength $macro_clock_pins] != 7} {
-    error "found [llength $macro_clock_pins] SRAM clock pins, expected 7"
+if {[llength $macro_gates] != 5 || [llength $macro_clock_pins] != 2} {
+    error "found [llength $macro_gates] SRAM clock gates and [llength $macro_clock_pins] ungated SRAM clock pins, expected 5 and 2"
 }
 
 # Test inputs of the clock muxes
@@ -198,6 +213,177 @@ proc leaf_nets {root} {
     return $found
 }
 
+# Nets of a root's tree driven by its buffers
+proc tree_nets {root} {
+    set found {}
+    foreach net [$::block getNets] {
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [on_buffers_below $net $root]} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Gated branches
+# The tree builder hangs a small gate on the tree as one more sink and
+# leaves its own delay out of the branch, so the registers of a gate with a
+# few dozen flops come one gate delay later than the free-running ones, up
+# to 367 ps against their median of 313 ps in a trial, with 94 ps of skew.
+# A gate whose registers reach past a window around that median, from 30 ps
+# before it to 35 ps after, moves to the tree net within 40 um that brings
+# them back inside, at most three gates a net. The window keeps the moves
+# short, since each one takes slack from the paths into or out of the gate's
+# registers. A move stays only if it brings the registers at least 3 ps
+# nearer the window without making the latest or the earliest register of
+# the tree worse, since a gate's pin and wire on a trunk net delay
+# everything below that net. A second round takes up the gates that the
+# first left or pushed out.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clk_pix_root [$block findNet clk_pix]
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set gate_pins [dict create]
+set free_pins {}
+set clk_pix_pins {}
+foreach pin [all_registers -clock clk_pix -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    lappend clk_pix_pins $pin
+    set gate [gate_above $iterm]
+    if {$gate eq ""} {
+        if {[on_buffers_below [$iterm getNet] $clk_pix_root]} {
+            lappend free_pins $pin
+        }
+    } elseif {[on_buffers_below [[$gate findITerm CLK] getNet] $clk_pix_root]} {
+        dict lappend gate_pins [$gate getName] $pin
+    }
+}
+
+proc tree_span {pins} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+
+# Distance of a gate's registers outside the window, negative when early
+proc excess {pins low high} {
+    lassign [tree_span $pins] earliest latest
+    if {$latest > $high} {
+        return [expr {$latest - $high}]
+    }
+    if {$earliest < $low} {
+        return [expr {$earliest - $low}]
+    }
+    return 0.0
+}
+
+set tree {}
+foreach net [tree_nets $clk_pix_root] {
+    set driver [driver_of $net]
+    lassign [iterm_xy $driver] driver_x driver_y
+    lappend tree [list $net $driver_x $driver_y [[$driver getInst] getName]]
+}
+
+set free_arrivals {}
+foreach pin $free_pins {
+    lappend free_arrivals [get_property $pin arrival_max_rise]
+}
+set free_arrivals [lsort -real $free_arrivals]
+set free_median [lindex $free_arrivals [expr {[llength $free_arrivals] / 2}]]
+set window_low [expr {$free_median - 30.0}]
+set window_high [expr {$free_median + 35.0}]
+lassign [tree_span $clk_pix_pins] earliest latest
+puts "gated branches: free-running median [format %.1f $free_median] ps,\
+    registers from [format %.1f $earliest] to [format %.1f $latest] ps"
+
+set used [dict create]
+set moved 0
+foreach round {1 2} {
+    set outside {}
+    dict for {name pins} $gate_pins {
+        set offset [excess $pins $window_low $window_high]
+        if {$offset != 0.0} {
+            lappend outside [list $name $offset]
+        }
+    }
+
+    foreach entry [lsort -real -decreasing -index 1 $outside] {
+        lassign $entry name offset
+        set pins [dict get $gate_pins $name]
+        set offset [excess $pins $window_low $window_high]
+        if {abs($offset) < 3.0} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set gate_clock [$gate findITerm CLK]
+        set old_net [$gate_clock getNet]
+        set clock_arrival [get_property [get_pins [string map {\\ {}} $name]/CLK] arrival_max_rise]
+        set wanted [expr {$clock_arrival - $offset - ($offset > 0 ? 2.0 : -2.0)}]
+        lassign [iterm_xy $gate_clock] x y
+        set best {}
+        foreach candidate $tree {
+            lassign $candidate net driver_x driver_y driver_name
+            if {([dict exists $used $net] && [dict get $used $net] >= 3) || $net eq $old_net
+                    || (abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) > 40.0} {
+                continue
+            }
+            set arrival [get_property [get_pins $driver_name/Y] arrival_max_rise]
+            if {![llength $best] || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        if {![llength $best]} {
+            continue
+        }
+        lassign $best net arrival
+        $gate_clock disconnect
+        $gate_clock connect $net
+        estimate_parasitics -placement
+        set new_offset [excess $pins $window_low $window_high]
+        lassign [tree_span $clk_pix_pins] new_earliest new_latest
+        if {abs($new_offset) <= abs($offset) - 3.0 && $new_latest <= $latest + 0.5 && $new_earliest >= $earliest - 0.5} {
+            dict incr used $net
+            incr moved
+            set earliest [expr {min($earliest, $new_earliest)}]
+            set latest $new_latest
+            puts "$name: [llength $pins] registers from [format %+.1f $offset] to [format %+.1f $new_offset] ps\
+                outside the window, on [$net getName]"
+        } else {
+            $gate_clock disconnect
+            $gate_clock connect $old_net
+            estimate_parasitics -placement
+        }
+    }
+}
+lassign [tree_span $clk_pix_pins] earliest latest
+puts "gated branches: $moved gates moved, registers from [format %.1f $earliest] to [format %.1f $latest] ps"
+
 # SRAM clock pins back on the register tree
 # Each takes the earliest leaf of its own clock among those whose buffer
 # stands within 20 um of the nearest one. The nearest alone was the latest
@@ -233,6 +419,98 @@ foreach entry $macro_clock_pins {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName],\
         [format %.1f $distance] um away, clock at [format %.1f $arrival] ps"
 }
+
+# Gated SRAMs
+# Each macro pin should keep the arrival of the leaf that the pin itself
+# would take above, so that the registers around the macro see the same
+# clock as without the gate. The gate becomes an ICGx4, which drives the
+# pin's 25 fF quickly, and stands just outside the keep-out on the side that
+# the pin faces. It hangs on the tree net whose arrival plus the gate's own
+# delay comes nearest that leaf, with the gate's delay measured on the leaf
+# first, once the gate is legal.
+proc macro_arrival {iterm} {
+    estimate_parasitics -placement
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set halo [expr {round(2.16 * $dbu)}]
+set gate_targets {}
+foreach entry $macro_gates {
+    lassign $entry gate iterm root
+    lassign [iterm_xy $iterm] x y
+    set leaves {}
+    foreach net [leaf_nets $root] {
+        set driver [driver_of $net]
+        lassign [iterm_xy $driver] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        lappend leaves [list $distance $arrival $net]
+    }
+    if {![llength $leaves]} {
+        error "no leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    set leaves [lsort -real -index 0 $leaves]
+    set reach [expr {[lindex $leaves 0 0] + 20.0}]
+    set target [lindex $leaves 0]
+    foreach leaf $leaves {
+        if {[lindex $leaf 0] <= $reach && [lindex $leaf 1] < [lindex $target 1]} {
+            set target $leaf
+        }
+    }
+    lappend gate_targets [list {*}$entry {*}$target]
+
+    $gate swapMaster $gate_master
+    set box [[$iterm getInst] getBBox]
+    if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set gate_x [expr {[$box xMax] + $halo + round(0.5 * $dbu)}]
+    } else {
+        set gate_x [expr {[$box xMin] - $halo - round(0.5 * $dbu) - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The estimate leaves out the wire to a farther net, so the six nearest
+# estimates are tried on the placement.
+foreach entry $gate_targets {
+    lassign $entry gate iterm root leaf_distance target_arrival leaf
+    lassign [iterm_xy $iterm] x y
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock connect $leaf
+    set gate_delay [expr {[macro_arrival $iterm] - $target_arrival}]
+    $gate_clock disconnect
+
+    set estimates {}
+    foreach net [tree_nets $root] {
+        set driver [driver_of $net]
+        lassign [iterm_xy $driver] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $leaf_distance + 40.0} {
+            continue
+        }
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        lappend estimates [list [expr {abs($arrival + $gate_delay - $target_arrival)}] $distance $net]
+    }
+    set best {}
+    foreach estimate [lrange [lsort -real -index 0 $estimates] 0 5] {
+        lassign $estimate - distance net
+        $gate_clock connect $net
+        set arrival [macro_arrival $iterm]
+        $gate_clock disconnect
+        if {![llength $best] || abs($arrival - $target_arrival) < abs([lindex $best 0] - $target_arrival)} {
+            set best [list $arrival $distance $net]
+        }
+    }
+    lassign $best arrival distance net
+    $gate_clock connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] through [$gate getName] on [$net getName],\
+        [format %.1f $distance] um away, gate [format %.1f $gate_delay] ps,\
+        clock at [format %.1f $arrival] ps for [format %.1f $target_arrival] ps"
+}
+estimate_parasitics -placement
 
 # Propagated clocks from here on, with the port budgets counted from the
 # tree's mean arrival
