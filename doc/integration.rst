@@ -12,16 +12,18 @@ one fakeregfile_32x46 register file for the elastic buffer. The
 specification and the interface document define its function, ports and
 registers.
 
-Every measured figure below comes from run 13, one ``make signoff`` from a
-clean checkout and an empty build folder at commit 7dcdfda, signed off
-there (SIGNOFF PASS in func and shift at SS, TT and FF, with every goal and
-every own check passing). Release 1.1 is that database, and its hand-off is
-built from it (README, Release 1.1). Release 1.1 changes the layout only:
-the scan chains follow the clock leaves, there are 6,181 hold buffers
-instead of 11,246, and the ports, pin order, clocks, SDC exceptions and
-function are those of release 1.0 (commit 2950f93, run 11). The
-figures stand in two tables, `Figures of run 13`_ and `Crossing and lane
-reports`_, so that a later run replaces them in one place.
+Every measured figure below comes from run 24, one ``make signoff`` from a
+clean checkout and an empty build folder at commit 247c0ad, resumed at
+d4101fc after the pin-order table was regenerated, and signed off there
+(SIGNOFF PASS in func and shift at SS, TT and FF, with every goal and every
+own check passing). Release 1.2 is that database, and its hand-off is built
+from it (README, Release 1.2). Release 1.2 gates the table SRAMs, the idle
+engine and the pixel path in blanking, which brings the workload's power
+from 63.9 to 48.5 mW. The ports, clocks, SDC exceptions and function are
+those of release 1.1, but the die is 0.108 um wider and 161 of the 199 pins
+moved east by 0.048 to 0.144 um, so a parent takes the new LEF and pin
+order. The figures stand in two tables, `Figures of run 24`_ and `Crossing
+and lane reports`_, so that a later run replaces them in one place.
 
 Views
 =====
@@ -107,7 +109,7 @@ Port budgets
 The functional SDC gives these budgets. Every input is driven by a BUFx4
 and every output carries 4 fF. Budgets against the mean arrival count from
 the mean clock arrival at the block's own registers once the tree is built,
-and `Figures of run 13`_ gives those arrivals.
+and `Figures of run 24`_ gives those arrivals.
 
 =================  ==================================  ==========================  ==============================
 interface          ports                               timed against               budget
@@ -294,42 +296,42 @@ The block is signed off, and these points stand open:
 * The lane-output multicycle rests on a testbench assertion and the timing
   argument in the specification, not on a formal proof.
 
-Figures of run 13
+Figures of run 24
 =================
 
-Run 13, commit 7dcdfda. Slack is sign-off's, with its own extraction and 5%
+Run 24, commit 247c0ad. Slack is sign-off's, with its own extraction and 5%
 OCV. Clock and lane figures come from our timing report, and the rest from
-the command or script named. Release 1.0's figures (run 11) stand in
-runs/release-1.1.rst beside them.
+the command or script named. Release 1.1's figures (run 13) stand in
+runs/release-1.2.rst beside them.
 
 ==============================================  ===========================================  =================
-figure                                          run 13                                       source
+figure                                          run 24                                       source
 ==============================================  ===========================================  =================
-die                                             191.43 x 119.61 um                           abstract, sign-off
+die                                             191.538 x 119.61 um                          abstract, sign-off
                                                                                              placement
-worst setup slack                               func +8.3 ps at SS (u_tse.knot_x[9]),        sign-off slack
-                                                shift +1,818.0 ps at SS
-worst hold slack                                func +5.0 ps at FF, shift +3.1 ps at FF and  sign-off slack
-                                                +11.2 ps at SS
-clk_pix insertion, latest, and skew             331.7 ps and 54.9 ps at SS,                  timing report
-                                                216.9 ps and 42.0 ps at FF
-mean clock arrival at the registers, func       clk_pix 274.0 ps, clk_rx 117.8 ps,           sign-off clocks
-                                                hclk 230.0 ps at SS; 175.0, 67.9 and
-                                                133.1 ps at FF
+worst setup slack                               func +6.5 ps at SS (u_recon.gen_colour[2].   sign-off slack
+                                                partial[78]), shift +1,753.7 ps at SS
+worst hold slack                                func +4.1 ps at FF, shift +4.1 ps at FF and  sign-off slack
+                                                +14.0 ps at SS
+clk_pix insertion, latest, and skew             337.8 ps and 65.6 ps at SS,                  timing report
+                                                213.2 ps and 45.5 ps at FF
+mean clock arrival at the port registers, func  clk_pix 274.9 ps, clk_rx 122.3 ps,           sign-off clocks
+                                                hclk 227.3 ps at SS; 174.5, 69.9 and
+                                                133.5 ps at FF
 static IR drop                                  1.26% (7.9 mV) on VDD and on VSS,            sign-off ir
                                                 limit 2%
-power on the workload at SS                     63.9 mW, 47.2 mW of it in the macros         sign-off power
+power on the workload at SS                     48.5 mW, 34.8 mW of it in the macros         sign-off power
 latency, buffer read address to pins            30 cycles for all 32 marked words,           ``make latency``
                                                 limit 36
 scan shift                                      8 of 8 chains pass on the final netlist      ``make scan-shift``
-SLVT cells                                      0 of 58,707                                  timing report
+SLVT cells                                      0 of 57,985                                  timing report
 ==============================================  ===========================================  =================
 
 Crossing and lane reports
 =========================
 
 ``make timing-report`` (scripts/timing_report.tcl) reads the final database
-of run 13 with the SPEF of the views, one corner a session
+of run 24 with the SPEF of the views, one corner a session
 (runs/timing-report.rst). Every crossing path is listed with the requirement
 it was timed against, and each was timed against the 841.75 ps bound. The
 input lane's figures are from its 33 capture registers on clk_rx. A
@@ -343,19 +345,19 @@ bounded crossing paths                                  1,137         1,137
 of which clk_rx to clk_pix, clk_pix to clk_rx           6, 6          6, 6
 of which hclk to clk_pix, clk_pix to hclk               1,109, 6      1,109, 6
 of which from rst_pix_n and rst_rx_n                    10            10
-worst crossing slack (ps)                               +587.2        +706.8
-input lane capture insertion (ps)                       91.2 to 95.0  49.7 to 53.6
-input lane setup slack spread (ps)                      11.5          6.2
-input lane hold slack spread (ps)                       8.8           6.0
-lane 0 offset, spread (ps)                              -2.3 to 2.2,  -2.2 to 2.4,
-                                                        4.5           4.6
-lane 1 offset, spread (ps)                              -2.4 to 1.3,  -2.0 to 1.8,
-                                                        3.7           3.8
-lane 2 offset, spread (ps)                              -2.4 to 1.8,  -2.1 to 1.9,
-                                                        4.3           4.0
-lane 0 setup and hold slack (ps)                        +10.1, +12.0  +16.2, +18.4
-lane 1 setup and hold slack (ps)                        +11.2, +12.1  +16.8, +18.6
-lane 2 setup and hold slack (ps)                        +10.5, +11.9  +16.6, +18.5
+worst crossing slack (ps)                               +553.9        +698.2
+input lane capture insertion (ps)                       95.2, 100.3   51.1, 56.3
+input lane setup slack spread (ps)                      14.2          7.8
+input lane hold slack spread (ps)                       10.3          7.9
+lane 0 offset, spread (ps)                              -1.3 to 3.0,  -1.1 to 2.7,
+                                                        4.3           3.8
+lane 1 offset, spread (ps)                              -2.8 to 0.6,  -2.3 to 1.0,
+                                                        3.4           3.3
+lane 2 offset, spread (ps)                              -2.6 to 4.1,  -2.3 to 2.6,
+                                                        6.7           4.9
+lane 0 setup and hold slack (ps)                        +9.5, +13.2   +16.0, +19.5
+lane 1 setup and hold slack (ps)                        +11.7, +11.5  +17.5, +18.2
+lane 2 setup and hold slack (ps)                        +8.1, +11.6   +15.9, +18.2
 ======================================================  ============  ============
 
 Pin order

@@ -605,11 +605,23 @@ and equivalence compares the function only. The sign-off power figure and
 ``make clock-gating`` on the final database are what show that the gates
 are there and close.
 
+The mutant check of release 1.2 (run 24) left two survivors among the
+control mutants, both in the engine. ``u_tse.walk_first`` stuck at 1 holds
+open the gate of the walk's step registers, which then also load in the
+second cycle of each step, and the first cycle of the next step overwrites
+them before any use. ``phase == TABLES`` stuck at 0 sends the engine after
+its last phase to an unused phase code, which every decode treats as idle,
+until the next start pulse. Neither reaches a pin, and the locked bench
+cannot be changed to look inside.
+
 Ungated registers
 -----------------
 
-The registers below run on the plain clock of their domain. ``make
-clock-gating`` counts them on the final database.
+The registers below run on the plain clock of their domain, 1,116 of the
+9,129 in run 24 (8,013, or 87.8%, sit behind 133 gates). ``make
+clock-gating`` counts them on the final database. The counts by group come
+from a synthesis of the RTL alone and add up to the 905 ungated registers
+of the luma, chroma and reconstruction units on run 24's database.
 
 =================================  =========  ==================================================
 group                              registers  reason
@@ -726,13 +738,14 @@ moves short. A trial that moved every gate to the median instead reached
 paths into the moved registers.
 
 A table SRAM's gate comes off the tree instead of its pin. Afterwards the
-gate takes an ICGx4 next to the macro's clock pin, whose 25 fF an ICGx1
-would drive in about 170 ps, and hangs on the tree net whose arrival plus the
+gate takes an ICGx4 next to the macro's clock pin, since an ICGx1 is
+slow into the pin's 25 fF, and hangs on the tree net whose arrival plus the
 gate's own delay comes nearest the leaf that the pin would have taken. A
-leaf alone would put the pins some 60 ps late, near the insertion limit and
+leaf alone would put the pins 60 to 78 ps late (the gate's delay in the
+trial runs of release 1.2), near the insertion limit and
 behind the registers that feed the macros' 370 inputs, and each ps there
 costs hold buffers at FF. The stage measures the gate's delay on the leaf,
-tries the four nets whose estimate comes nearest, and prints each pin's
+tries the six nets whose estimate comes nearest, and prints each pin's
 arrival against its leaf.
 
 clk_rx has a short local tree. The 33 capture registers of the input lane

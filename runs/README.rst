@@ -26,6 +26,15 @@ cause and fix for each.
 13  from empty, scan order by leaf   final     +8.3      0          +3.1    0        0     8,519     release-1.1.rst
 14  release 1.0 rebuilt at 2950f93   final     +4.2      0          +2.5    0        0     8,889     release-1.1.rst
 15  release run at 7b90ac2           final     +8.3      0          +3.1    0        0     8,519     release-1.1.rst
+16  gated SRAMs and small groups     grt       -8.3      -27.9      +14.8   0        --    --        release-1.2.rst
+17  release 1.2 RTL, tree as 1.1     grt       0.0       0          +14.7   0        --    --        release-1.2.rst
+18  run 17, -balance_levels          cts       --        --         --      --       --    --        release-1.2.rst
+19  gates to the median, unchecked   grt       -13.3     -90.3      +15.0   0        --    --        release-1.2.rst
+20  gates to the median, checked     grt       -20.7     -77.7      +15.0   0        --    --        release-1.2.rst
+21  run 20, second round             cts       --        --         --      --       --    --        release-1.2.rst
+22  median, three gates a net        grt       -21.5     -154.5     +15.0   0        --    --        release-1.2.rst
+23  window -30 to +35 ps             grt       0.0       0          +15.0   0        --    --        release-1.2.rst
+24  release 1.2 from empty           final     +6.5      0          +4.1    0        0     8,516     release-1.2.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -75,3 +84,20 @@ Row 15 is the release run of release 1.1: ``signoff run --release`` on run
 runs/ and a reason text of the sign-off configuration. It passed the
 release bars, the record against runs/signoff.csv among them
 (release-1.1.rst).
+
+Rows 16 to 23 are trial runs of release 1.2's RTL to global route, each
+from synthesis (16, 17) or from run 17's placement, to judge the clock tree
+with the new gates. Row 16 had only the SRAM gates. Row 17 showed the tree
+builder leaving each gate's own delay out of its branch (94 ps of skew at
+placement), and rows 18 to 23 tried ways to correct it after the tree;
+row 23's window is the committed rule (release-1.2.rst). Rows 18 and 21
+were stopped at the tree stage once their tree was read. Hold in these rows
+is the global-route stage's own figure with both corners loaded.
+
+Row 24 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder at 247c0ad, with the clock gates of release 1.2. It signed off with
+every goal and own check passing and is release 1.2 (release-1.2.rst).
+
+Row 25 is the release run of release 1.2: ``signoff run --release`` on run
+24's build folder at the release commit, which differs from 247c0ad only in
+documents, runs/ and runs/signoff.csv (release-1.2.rst).
