@@ -35,6 +35,7 @@ cause and fix for each.
 22  median, three gates a net        grt       -21.5     -154.5     +15.0   0        --    --        release-1.2.rst
 23  window -30 to +35 ps             grt       0.0       0          +15.0   0        --    --        release-1.2.rst
 24  release 1.2 from empty           final     +6.5      0          +4.1    0        0     8,516     release-1.2.rst
+25  release run at 171541d           final     +6.5      0          +4.1    0        0     8,516     release-1.2.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -99,5 +100,6 @@ folder at 247c0ad, with the clock gates of release 1.2. It signed off with
 every goal and own check passing and is release 1.2 (release-1.2.rst).
 
 Row 25 is the release run of release 1.2: ``signoff run --release`` on run
-24's build folder at the release commit, which differs from 247c0ad only in
-documents, runs/ and runs/signoff.csv (release-1.2.rst).
+24's build folder at 171541d, which differs from 247c0ad only in
+documents, runs/ and runs/signoff.csv. It passed the release bars, the
+record against runs/signoff.csv among them (release-1.2.rst).

@@ -12,6 +12,16 @@ checks; frozen, antenna, rebuilt, levels, faults and record had nothing to
 judge) with all five goals, and every own check that ``make signoff`` runs
 passed.
 
+Run 25 was ``signoff run signoff/hdrr.toml -D build=build/hdrr -j 8 --out
+build/signoff/release --release`` on run 24's build folder at 171541d, the
+release commit, which differs from 247c0ad only in documents, runs/ and
+runs/signoff.csv. It printed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hdrr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run 24 stopped once, at the hand-off. Its last step before sign-off
 compares doc/pin_order.rst with the pins of the final database, and the
 table was still release 1.1's::

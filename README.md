@@ -21,13 +21,14 @@ routing layers M2 to M7 of the same database.
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds runs/release-1.2.rst: the database of run 24, one
+Release 1.2 is commit 171541d: the database of run 24, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty
 build folder at 247c0ad, which reached SIGNOFF PASS with every goal and
 every own check passing. It differs from 247c0ad only in documents,
 runs/ and runs/signoff.csv, none of them an input to a stage. Run 25,
-`signoff run signoff/hdrr.toml --release` on run 24's build at that commit,
-passed the release bars (runs/release-1.2.rst).
+`signoff run signoff/hdrr.toml --release` on run 24's build at 171541d,
+passed the release bars (29 checks, the lock and the record against
+runs/signoff.csv among them; runs/release-1.2.rst).
 
 The RTL changed after the freeze at ddac591, for the power that runs/power.rst
 and runs/clock-gating.rst showed going to clocks that did no work. The RTL is
