@@ -152,7 +152,7 @@ check-loads-selftest: $(BUILD)/3_1_place_gp.odb
 # generation. Sign-off's function checks run on the sources, then the flow
 # through global placement with its checks, then the early sign-off on the
 # globally placed database, and the own four-state and latency checks.
-ci: ci-model ci-function ci-flow ci-early check-loads-selftest latency xcheck
+ci: ci-model ci-function ci-eco-function ci-flow ci-early check-loads-selftest latency xcheck eco-latency
 
 ci-model:
 	python3 model/hdrr_model.py --selftest
@@ -162,6 +162,10 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) run signoff/hdrr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# The same checks on the ECO's patched RTL and testbench
+ci-eco-function: eco-src
+	$(SIGNOFF) run signoff/hdrr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/hdrr.toml --early $(BUILD)/3_1_place_gp.odb --out build/signoff/ci-early
@@ -175,3 +179,4 @@ include flow/reports.mk
 include flow/picture.mk
 include flow/handoff.mk
 include flow/review.mk
+include flow/eco.mk

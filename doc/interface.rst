@@ -78,16 +78,18 @@ it ends. HRDATA is 0 outside a read's data phase.
 Registers
 =========
 
-============= ====== ======= ==================================================
-address       name   access  contents
-============= ====== ======= ==================================================
-0x000         ID     RO      0x48445231
-0x004         STATUS RO      [0] DONE, [1] LATE, [2] ACTIVE, [3] PIX_RESET,
-                             [4] BUSY; other bits 0
-0x008         COMMIT WO      a write of any value starts a commit; reads 0
-0x100 + 4 n   VAR n  RW      variable n = 0 .. 68 in bits [15:0]; [31:16]
-                             read 0 and are ignored on writes
-============= ====== ======= ==================================================
+============= =========== ======= ==================================================
+address       name        access  contents
+============= =========== ======= ==================================================
+0x000         ID          RO      0x48445231
+0x004         STATUS      RO      [0] DONE, [1] LATE, [2] ACTIVE, [3] PIX_RESET,
+                                  [4] BUSY; other bits 0
+0x008         COMMIT      WO      a write of any value starts a commit; reads 0
+0x014         SLIP_STATUS RW1C    [0] SLIP; other bits 0. Writing 1 to bit 0
+                                  clears SLIP, and other bits are ignored
+0x100 + 4 n   VAR n       RW      variable n = 0 .. 68 in bits [15:0]; [31:16]
+                                  read 0 and are ignored on writes
+============= =========== ======= ==================================================
 
 STATUS bits:
 
@@ -105,6 +107,27 @@ BUSY       a commit handshake is in progress
 
 LATE, ACTIVE and PIX_RESET pass through synchronizers, so they follow the
 clk_pix domain by a few hclk cycles.
+
+SLIP_STATUS (release 1.3) holds one sticky bit:
+
+========== ==================================================================
+bit        meaning
+========== ==================================================================
+SLIP       the elastic buffer's read side went back to its fill while video
+           ran, after an underflow (clk_rx stopped) or a level of 16 or more
+           (clk_pix stopped while the buffer filled), and the lanes carry
+           blank words until the next VSYNC after the refill. Set within
+           four hclk cycles of the event, cleared by hresetn and by a word
+           write of 1 to bit 0. The fill after a reset of either video domain
+           does not set it.
+========== ==================================================================
+
+Reads and writes of SLIP_STATUS have no wait states and never wait for a
+commit handshake. A byte or halfword access gets ERROR and clears nothing.
+Software that counts slips reads SLIP_STATUS and, when SLIP is set, writes 1
+back. Slips that come between that read and the write's data phase are
+counted once with the slip that was read, so the count is exact only for
+slips further apart than software's read-to-clear time.
 
 Variables
 ---------
@@ -169,6 +192,17 @@ active word with a completed regeneration        new regeneration starts
 regeneration completes in the same cycle as a    the frame counts as started during the
 frame's first active word                        regeneration: LATE set, swap at the next frame
 status read in the cycle DONE is set             either value; the order is free
+slip in the data phase of a write of 1 to SLIP   SLIP stays set; the set wins over the clear
+SLIP_STATUS read in the cycle SLIP is set        either value; the order is free
+SLIP_STATUS access in the first cycle after      reads 0 after hresetn; after a clk_pix or
+a reset                                          clk_rx reset alone reads SLIP as it was,
+                                                 which that reset does not set
+slip while clk_pix or clk_rx is reset, or        not taken; a slip taken before the reset
+during the refill after it                       still sets SLIP
+slip before the last three hclk cycles of        cleared with SLIP
+hresetn
+slip in the last three hclk cycles of hresetn    cleared, or sets SLIP from the second cycle
+                                                 after hresetn; the first transfer reads 0
 table access                                     the engine uses only the idle banks and the
                                                  pixel path only the active ones; roles change
                                                  only at a swap, when the engine is idle

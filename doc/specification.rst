@@ -235,6 +235,93 @@ rst_rx_n and rst_pix_n must each be held low for at least 8 cycles of both
 video clocks. A shorter pulse can leave the read side filling from entries
 written before the reset, with a wrong fill level until the next reset.
 
+Slip status
+-----------
+
+Release 1.3 adds a sticky status bit, SLIP, so that software can tell a
+source that was lost and resynchronized from a dark frame. A slip is one of
+the two events that send the read side back to its fill while it runs: the
+underflow (it stops reading after the entry that brings the level to 0) and
+the recovery from a level of 16 or more, whether the read side was reading
+or filling. The fill after a reset of either video domain is not a slip,
+because software knows about the reset. SLIP lives in hclk in the register
+SLIP_STATUS (interface document) and stays set until software writes 1 to
+it.
+
+The read side takes a slip in the cycle in which it decides to stop reading
+or to skip::
+
+    slip_event = (underflow | overrun) & armed & ~read_reset & ~rx_reset_async
+    underflow  = reading & ~overrun & (level < 2)
+    overrun    = level >= 16
+
+``armed`` is cleared by the read side's reset and set in the cycle after the
+first cycle with ``reading`` high, so the start-up fill after a reset never
+counts. ``read_reset`` is the read side's reset, rst_pix or the clk_pix copy
+of rst_rx_n.
+
+On a reset of clk_rx alone the write pointer is cleared at a clk_rx edge, and
+its Gray code can change several bits at once, so the read side can see a
+zero or mixed pointer one clk_pix edge before the synchronized reset copy
+arrives, and the overrun or underflow test would act first. The guard
+``rx_reset_async`` is the output of the copy's reset synchronizer, ahead of
+the two-stage synchronizer that follows it. It asserts asynchronously with
+rst_rx_n, so it is set before the write side can clear its pointer and that
+pointer can pass two clk_pix edges. It stays set until two clk_pix edges
+after rst_rx_n rises, and the synchronized copy holds the read side in reset
+for two edges after that. The guard and the read side's reset therefore
+overlap whatever the two synchronizers resolve to, and no slip is taken from
+the start of a clk_rx reset to the end of the refill after it. This is the
+one use of a reset copy ahead of its two-stage synchronizer (section
+Resets). The guard only blocks an event, so when rst_rx_n falls in the cycle
+of a real slip the slip is taken or not, and either is correct.
+
+The event is registered (``slip``) because it comes at the end of the level
+compare, and each registered slip flips ``slip_toggle``, a clk_pix register
+without a reset. Only
+its changes carry information, so no reset ever changes it: a video reset
+cannot make a change that hclk could take for a slip, and a change made
+before any reset still reaches hclk. In hclk the toggle passes a
+``sync_2ff`` (``u_slip_sync``), and ``slip_seen`` holds the synchronized
+value of the cycle before. A change between the two sets SLIP::
+
+    slip_set   = slip_sync ^ slip_seen
+    SLIP       <= hresetn & hresetn_q ? (slip_set | (SLIP & ~slip_clear)) : 0
+
+``slip_clear`` is a word write to SLIP_STATUS with HWDATA[0] = 1, in its
+data phase, and ``hresetn_q`` is hresetn registered in hclk. A set and a
+clear in the same hclk cycle leave SLIP set. While hresetn is low, and in
+the first cycle after it, ``slip_seen`` keeps following the synchronizer and
+SLIP is held at 0. hresetn therefore clears SLIP together with every slip
+whose change has reached ``slip_seen`` by then, and the first transfer after
+hresetn reads SLIP at 0. A slip taken in the last three hclk cycles of
+hresetn can still be in the synchronizer, and it then sets SLIP from the
+second cycle after hresetn ends. After power-up the three registers hold
+random values, so hresetn must be low for at least three hclk cycles before
+SLIP is used, which fills the synchronizer with the toggle's value. In a
+four-state simulation the toggle and SLIP stay unknown, because nothing
+resets them. The testbench runs in two states, and sign-off's gate-level
+runs start from random states.
+
+A slip reaches SLIP within four hclk cycles: two clk_pix cycles for the
+event register and the toggle, the crossing bound of one clk_pix period, two
+hclk edges for the synchronizer and one for SLIP. Two slips are at least 10 ns apart, since a
+refill takes eight clk_rx cycles and a restart of clk_pix after an overrun
+needs 16 writes. That is four hclk periods, so hclk sees each change.
+
+============================ ==================================================
+case                         outcome
+============================ ==================================================
+slip while hclk runs         SLIP set within four hclk cycles
+clk_pix reset alone          SLIP unchanged; a slip already taken still sets
+                             it; none is taken during the reset or its refill
+clk_rx reset alone           as for a clk_pix reset alone
+hresetn alone                SLIP cleared, with every slip taken before the
+                             last three hclk cycles of hresetn; a later slip
+                             sets SLIP from the second cycle after it
+set and clear in one cycle   SLIP stays set
+============================ ==================================================
+
 Variables and commit
 ====================
 
@@ -493,16 +580,20 @@ reset     effect of this reset alone
 ========= ====================================================================
 rst_rx_n  The buffer's write side stops. The read side is reset through a
           synchronized copy, so the lanes go blank (DE, HSYNC and VSYNC low)
-          and resume at the next VSYNC after the buffer refills.
+          and resume at the next VSYNC after the buffer refills. SLIP is
+          not set (section Slip status).
 rst_pix_n Pipeline, active set, engine and the clk_pix side of the handshake
           reset, and the buffer's write side is held through a synchronized
           copy. COMMIT gets ERROR and a raised request is withdrawn. After
           release the lanes carry timing with RGB 0 until a committed set has
-          been swapped in.
+          been swapped in. SLIP and ``slip_toggle`` keep their values.
 hresetn   Shadow registers return to their defaults and a handshake in
           progress is dropped. The committed set, the active set and the
-          tables are kept.
+          tables are kept. SLIP reads 0 from the first transfer after it.
 ========= ====================================================================
+
+The slip guard is the one exception to the rule above: it takes the clk_pix
+copy of rst_rx_n ahead of its two-stage synchronizer (section Slip status).
 
 Registers use synchronous resets, because ASAP7 has no scan flip-flop with an
 asynchronous reset. Only the reset synchronizers themselves use asynchronous
@@ -917,8 +1008,8 @@ crossing row stands for two commands with the same -from and -to,
      - As for the write pointer.
    * - crossing: acknowledge and status
      - ``commit_ack_reg``, ``done_toggle_reg``, ``late_flag_reg``,
-       ``active_valid_reg`` (clk_pix) to their four first stages in
-       ``u_ahb``
+       ``active_valid_reg`` and, from release 1.3, ``slip_toggle_reg``
+       (clk_pix) to their first stages in ``u_ahb``
      - func
      - hclk alone would allow 2.5 ns, but one clk_pix period keeps one
        bound for every crossing.

@@ -153,10 +153,18 @@ $(BUILD)/layout.png: $(BUILD)/final.gds flow/scripts/picture.py
 
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The whole command, both modes, on the database, GDS and netlist built here,
-# then the project's own checks. Both run even when the first fails.
+# Release 1.2 first: the whole command, both modes, on the database, GDS and
+# netlist built here, then the project's own checks. Then the ECO of release
+# 1.3 on that database, its sign-off and the own checks on its files. Each
+# part runs even when an earlier one fails.
 signoff: $(BUILD)/final.gds views reports handoff
 	status=0; \
 	$(SIGNOFF) run signoff/hdrr.toml -D build=$(BUILD) -j $(BACKEND_THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	if $(MAKE) eco-synth eco eco-handoff; then \
+		$(SIGNOFF) run signoff/hdrr_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(BACKEND_THREADS) --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) eco-own-checks || status=1; \
+	else \
+		status=1; \
+	fi; \
 	exit $$status
