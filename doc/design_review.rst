@@ -13,6 +13,12 @@ requirements. R17 to R19 come from reading the work order of release 1.2
 specification, the RTL and the tree stage, before the RTL changed. R20 to
 R28 come from a review of that change by a reviewer who had no part in it
 and read only the requirements, the specification and the change itself.
+R29 to R33 come from reading the work order of release 1.3 (the slip status,
+a functional ECO) against the requirements, the specification, the RTL, the
+testbench, the flow, the chain check and the run records, before the RTL
+changed. R34 to R39 come from a review of the specification's change by a
+reviewer who had no part in it and read only the requirements, the
+specification and the change.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +286,124 @@ and read only the requirements, the specification and the change itself.
        RTL again at its own commit. Release 1.1 stays buildable from its
        commit.
      - the release run from a clean checkout.
+   * - R29
+     - The work order's first draft put the slip bit in STATUS, or a new
+       register at 0x00C or 0x010. The locked testbench writes STATUS and
+       expects ERROR, requires the STATUS bits above BUSY to read 0, polls
+       STATUS with OKAY while clk_pix is in reset, and expects ERROR at 0x00C
+       (read and write), 0x010, 0x0FC, 0x800 and 0xFFC, so either placement
+       fails it.
+     - serious
+     - STATUS stays as it is. SLIP goes into SLIP_STATUS at 0x014 (word 5),
+       read-write-one-to-clear.
+     - the locked testbench on the patched RTL (sign-off bench of hdrr-eco),
+       and the patched bench's address checks.
+   * - R30
+     - Joining the new flops "at the nearest link" can put three clk_pix
+       flops into one chain (1,323 against 1,320, where the chains of a
+       domain may differ by one) and can split a leaf's run, which ``make
+       check-chains`` fails (one run a leaf).
+     - serious
+     - Each new flop joins at the edge of the run of the leaf that clocks it,
+       with at most one new flop a clk_pix chain and the shortest chains
+       first (flow/scripts/eco_slip.tcl, step edit).
+     - ``make eco-check-chains`` and ``make eco-scan-shift`` on the ECO's
+       database and chain list.
+   * - R31
+     - Routing an ECO with the fill in place gave over half a million
+       violations against the old wires (the first hold ECO of release 1.0),
+       and a stage that extracts and then writes its database drops the
+       router's min-area patches.
+     - serious
+     - The ECO takes the fill out, places and edits, routes the changed nets
+       incrementally, fills again, and extracts in a session that writes no
+       database (eco.tcl, step extract).
+     - sign-off routing and drc on the ECO's database and GDS.
+   * - R32
+     - A hold buffer or an upsized cell placed after the final route lands
+       on fill, with unrouted pins.
+     - serious
+     - The new cells and paths are hold-buffered before the incremental
+       route, on global-route parasitics with the 15 ps hold margin in both
+       modes at FF. After extraction only threshold swaps follow.
+     - the ECO's change logs (eco_2_hold, eco_3_hold) and sign-off slack in
+       both modes.
+   * - R33
+     - ``make VARIANT=... check-chains`` and the other review targets chain
+       back through the flow to synthesis of rtl/, so in an ECO folder make
+       would rebuild the unpatched block and judge it, and ``make
+       scan-shift`` needs a chain list that matches the netlist.
+     - serious
+     - The ECO writes its own netlist, DEF, SPEF and chain list, and make has
+       ECO rules (flow/eco.mk) that run the own scripts on those files with
+       the files taken as they are, so no flow stage is rebuilt.
+     - ``make eco-own-checks`` in the release run.
+   * - R34
+     - With a one- or two-cycle hresetn, a slip taken just before the
+       sampling edge set SLIP after the reset, and the clk_pix copy of
+       hresetn then cleared the toggle. Once ``slip_ready`` had risen, that
+       clear read as a second slip and set SLIP again, even after software
+       had cleared it.
+     - serious
+     - The toggle has no reset, so no reset of any domain changes it, and
+       ``slip_ready`` is gone. SLIP is held at 0 through hresetn and one
+       cycle after it, so the first transfer reads 0. A slip in the last
+       three cycles of hresetn is a real slip and may set SLIP after it.
+     - the patched testbench's hresetn cases (pulses of one to three hclk
+       cycles with a slip at each phase), and the equations in the
+       specification.
+   * - R35
+     - With clk_pix stopped during hresetn, the copy held the cleared
+       toggle for only two clk_pix cycles after clk_pix restarted, and an
+       underflow two cycles later flipped it back. hclk could miss the 0, so
+       ``slip_ready`` stayed low and every later slip was lost.
+     - serious
+     - As for R34: nothing resets the toggle, so hclk never waits for it.
+     - the patched testbench's run with clk_pix stopped across hresetn and a
+       slip after the restart.
+   * - R36
+     - The path from ``slip_toggle_reg`` to the first stage of
+       ``u_slip_sync`` had no row in the timing exceptions, so it seemed to
+       be timed as a synchronous clk_pix to hclk path.
+     - minor
+     - The query of the acknowledge and status crossings finds it as a fifth
+       launch register, under the same two commands, so the count of 24
+       stands. The row names it, and hdrr-eco lists the crossing.
+     - sign-off crossings, constrained and exceptions on hdrr-eco, and the
+       crossing list of ``make eco-timing-report``.
+   * - R37
+     - Software that counts slips by reading SLIP and writing 1 back counts
+       two slips as one when the second comes between the read and the
+       write's data phase. The interface said such a slip is kept.
+     - serious
+     - None in the design: the order asks for one sticky bit. The interface
+       says that the count is exact only for slips further apart than the
+       read-to-clear time.
+     - the patched testbench's check that a set in the data phase of a write
+       of 1 leaves SLIP set.
+   * - R38
+     - The slip guard takes the clk_pix copy of rst_rx_n ahead of its
+       two-stage synchronizer, which the Resets section forbids. When
+       rst_rx_n falls in the cycle of a real slip, the event register can
+       go metastable.
+     - minor
+     - The Resets section states the exception and its reason: the guard
+       only blocks an event, so the slip is taken or not, and either is
+       correct. The event register feeds the toggle, which reaches hclk
+       through u_slip_sync.
+     - sign-off crossings (reset scheme) on hdrr-eco. RTL simulation has no
+       metastability, so the bench shows only the guard's logic.
+   * - R39
+     - Several figures and rules were unclear: the 4.2 ns hold of the
+       cleared toggle (the reviewer found 3.4 ns with clk_pix running and
+       1.7 ns with it stopped), the ten-cycle spacing of slips (they can be
+       four clk_pix edges apart when clk_pix stops between them), the
+       overrun test, whether a byte write to SLIP_STATUS clears it, and the
+       outcome of a slip between the end of hresetn and its copy.
+     - minor
+     - The hold figure went with ``slip_ready``. The spacing is given as at
+       least 10 ns, the overrun as a level of 16 or more whether reading or
+       filling, the clear as a word write only (other sizes get ERROR), and
+       the copy of hresetn no longer touches the toggle.
+     - the specification's Slip status; the patched testbench's byte and
+       halfword accesses to 0x014.

@@ -151,6 +151,26 @@ proc port_buffer_input {port} {
     return [[$driver getInst] findITerm A]
 }
 
+# Fill and decap cells in a window around a point (database units), taken
+# out so that a new cell can be legalized there. What stays free is filled
+# again after the detailed route.
+set fill_removed 0
+proc clear_fill {x y} {
+    set half_width [expr {3 * $::dbu}]
+    set half_height [expr {round(0.6 * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width
+                && [$box yMax] > $y - $half_height && [$box yMin] < $y + $half_height} {
+            odb::dbInst_destroy $inst
+            incr ::fill_removed
+        }
+    }
+}
+
 # Clock leaves
 # A leaf is a net that clocks scan flops and is driven by a clock buffer. Its
 # root is found through buffers and inverters, and a leaf behind a clock gate
@@ -179,18 +199,9 @@ proc clock_root {net depth} {
 }
 
 if {$step eq "edit"} {
-    # Fill out
-    # The fill comes back after the detailed route, so that the new cells
-    # find free sites and no filler covers a pin that is still unrouted.
-    set fill_count 0
-    foreach inst [$block getInsts] {
-        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-            incr fill_count
-        }
-    }
-    remove_fillers
-    note "fill cells removed: $fill_count"
-
+    # Fill stays in place but where a new cell goes (proc clear_fill). The
+    # other cells then keep the neighbours they had in release 1.2's route,
+    # and the router finds the same pin access for them.
     global_route -start_incremental
 
     # Mapped logic
@@ -571,6 +582,11 @@ if {$step eq "edit"} {
             }
         }
     }
+    foreach inst $new_insts {
+        lassign [center $inst] x y
+        clear_fill $x $y
+    }
+    note "fill cells removed: $fill_removed"
     set status [dict create]
     foreach inst [$block getInsts] {
         if {$inst ni $new_insts} {
@@ -729,6 +745,11 @@ if {$step in {hold_func hold_shift}} {
             if {[llength $placed] == 0} {
                 break
             }
+            foreach buffer $placed {
+                lassign [center $buffer] x y
+                clear_fill $x $y
+            }
+            note "  fill cells removed: $fill_removed"
             set status [dict create]
             foreach inst [$block getInsts] {
                 if {$inst ni $placed} {
@@ -788,11 +809,38 @@ if {$step eq "route"} {
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-    detailed_route \
-        -output_drc $build/5_route_drc.rpt \
-        -output_maze $build/5_route_maze.log \
-        -drc_report_iter_step 5 \
-        -verbose 1
+
+    # The router can stop with DRT-1231, a pin without an access point, on
+    # a net that it rips up near the new wires. That net loses its wires
+    # too, and the route starts again, four times at most.
+    for {set attempt 1} {1} {incr attempt} {
+        set attempt_log $build/5_route_attempt_$attempt.log
+        set failed [catch {
+            tee -file $attempt_log {detailed_route \
+                -output_drc $build/5_route_drc.rpt \
+                -output_maze $build/5_route_maze.log \
+                -drc_report_iter_step 5 \
+                -verbose 1}
+        } message]
+        if {!$failed} {
+            break
+        }
+        set in [open $attempt_log]
+        set text [read $in]
+        close $in
+        if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "detailed route, attempt $attempt: $message"
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed route stopped at $pin, which has no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        note "route attempt $attempt stopped at $pin without access, [$net getName] routed again"
+    }
 
     if {[check_antennas -report_file $build/5_route_antennas.rpt] > 0} {
         repair_antennas
