@@ -349,9 +349,11 @@ specification and the change.
        ``slip_ready`` is gone. SLIP is held at 0 through hresetn and one
        cycle after it, so the first transfer reads 0. A slip in the last
        three cycles of hresetn is a real slip and may set SLIP after it.
-     - the patched testbench's hresetn cases (pulses of one to three hclk
-       cycles with a slip at each phase), and the equations in the
-       specification.
+     - run slip_timing of the patched testbench: 48 trials with hresetn
+       pulses of one to three hclk cycles and a slip from four hclk cycles
+       before the pulse to just after it (first transfer reads 0, at most
+       one set, none after the clear). Without the hold of SLIP for the
+       cycle after hresetn, the run fails.
    * - R35
      - With clk_pix stopped during hresetn, the copy held the cleared
        toggle for only two clk_pix cycles after clk_pix restarted, and an
@@ -359,8 +361,11 @@ specification and the change.
        ``slip_ready`` stayed low and every later slip was lost.
      - serious
      - As for R34: nothing resets the toggle, so hclk never waits for it.
-     - the patched testbench's run with clk_pix stopped across hresetn and a
-       slip after the restart.
+     - run slip_resets of the patched testbench: eight trials of hresetn
+       (one and five hclk cycles) with clk_pix stopped and a slip after the
+       restart, at restart phases 0.19 to 2.24 ns after an hclk edge. With
+       the toggle cleared by the copy of hresetn, as first specified, the
+       run fails.
    * - R36
      - The path from ``slip_toggle_reg`` to the first stage of
        ``u_slip_sync`` had no row in the timing exceptions, so it seemed to

@@ -117,7 +117,7 @@ SLIP       the elastic buffer's read side went back to its fill while video
            ran, after an underflow (clk_rx stopped) or a level of 16 or more
            (clk_pix stopped while the buffer filled), and the lanes carry
            blank words until the next VSYNC after the refill. Set within
-           four hclk cycles of the event, cleared by hresetn and by a word
+           10.1 ns (about four hclk cycles) of the event, cleared by hresetn and by a word
            write of 1 to bit 0. The fill after a reset of either video domain
            does not set it.
 ========== ==================================================================

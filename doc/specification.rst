@@ -303,16 +303,18 @@ four-state simulation the toggle and SLIP stay unknown, because nothing
 resets them. The testbench runs in two states, and sign-off's gate-level
 runs start from random states.
 
-A slip reaches SLIP within four hclk cycles: two clk_pix cycles for the
-event register and the toggle, the crossing bound of one clk_pix period, two
-hclk edges for the synchronizer and one for SLIP. Two slips are at least 10 ns apart, since a
+A slip sets SLIP at most 10.1 ns after the start of its cycle: two clk_pix
+cycles for the event register and the toggle, the crossing bound of one
+clk_pix period, and three hclk edges for the synchronizer and SLIP. That is
+about four hclk cycles. The testbench checks 10.0 ns, because the crossing's
+real delay is far below its bound. Two slips are at least 10 ns apart, since a
 refill takes eight clk_rx cycles and a restart of clk_pix after an overrun
 needs 16 writes. That is four hclk periods, so hclk sees each change.
 
 ============================ ==================================================
 case                         outcome
 ============================ ==================================================
-slip while hclk runs         SLIP set within four hclk cycles
+slip while hclk runs         SLIP set within 10.1 ns
 clk_pix reset alone          SLIP unchanged; a slip already taken still sets
                              it; none is taken during the reset or its refill
 clk_rx reset alone           as for a clk_pix reset alone

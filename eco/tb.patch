@@ -1,6 +1,6 @@
 Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_registers, slip_timing and slip_resets runs
---- a/tb/hdrr_tb.sv	2026-12-23 07:09:31.381382431 +0000
-+++ b/tb/hdrr_tb.sv	2026-12-23 07:29:15.225166920 +0000
+--- a/tb/hdrr_tb.sv	2026-12-23 06:36:05.930921352 +0000
++++ b/tb/hdrr_tb.sv	2026-12-23 08:18:38.281623838 +0000
 @@ -8,6 +8,7 @@
      localparam logic [11:0] ADDR_STATUS = 12'h004;
      localparam logic [11:0] ADDR_COMMIT = 12'h008;
@@ -18,7 +18,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      localparam logic [1:0] IDLE = 2'b00;
      localparam logic [1:0] BUSY_TRANS = 2'b01;
      localparam logic [1:0] NONSEQ = 2'b10;
-@@ -55,6 +58,32 @@
+@@ -55,6 +58,52 @@
      // the stop itself
      localparam int PIX_STOP_SPACING = 899;
  
@@ -48,10 +48,30 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +    localparam int CALIBRATION_READS = 16;
 +    localparam int COLLISION_TRIALS = 6;
 +
++    // clk_rx cycles with clk_pix stopped, enough to fill the buffer
++    localparam int FILL_WORDS = 24;
++
++    // hclk cycles from the start of the cycle in which a slip is taken to the
++    // last edge that may set SLIP
++    localparam int SLIP_SET_CYCLES = 4;
++
++    // hresetn while clk_pix is stopped: hclk cycles from its release to the
++    // restart, and reads from the first cycle after it
++    localparam int RESTART_WAIT = 2;
++    localparam int RESTART_READS = 10;
++    localparam int PIX_STOP_RESETS = 8;
++
++    // Slips timed against a short hresetn: hclk edges from the stop to the
++    // first edge that samples hresetn low, the step of the slip's offset, and
++    // reads from the first cycle after hresetn up to the write of 1
++    localparam int HRESETN_LEAD = 6;
++    localparam real NEAR_STEP = 0.9;
++    localparam int NEAR_READS = 10;
++
      // hresetn offsets swept across the commit handshake, 1.6 ns apart so
      // that they fall at different hclk phases
      localparam int HANDOFF_TRIALS = 8;
-@@ -946,6 +975,7 @@
+@@ -946,6 +995,7 @@
          bit [31:0] data;
          int other_waits;
          int response;
@@ -59,7 +79,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      } ahb_request_t;
  
      localparam int OKAY = 0;
-@@ -1002,6 +1032,7 @@
+@@ -1002,6 +1052,7 @@
          request.data = data;
          request.other_waits = other_waits;
          request.response = response;
@@ -67,7 +87,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
          ahb_queue.push_back(request);
          ahb_issued++;
          return ahb_issued - 1;
-@@ -1015,6 +1046,15 @@
+@@ -1015,6 +1066,15 @@
          return ahb_push(1'b1, NONSEQ, 1'b0, 3'd2, address, 32'h0, 0, OKAY);
      endfunction
  
@@ -83,7 +103,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      task automatic ahb_finish(input bit aborted);
          int slot;
          slot = ahb_completed % AHB_RING;
-@@ -1093,7 +1133,8 @@
+@@ -1093,7 +1153,8 @@
                      data_waits = 0;
                      data_error_seen = 1'b0;
                      data_shape_bad = 1'b0;
@@ -93,7 +113,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
                      if (!address_request.select && address_request.trans[1]
                              && address_request.other_waits > 0) begin
                          other_phase = 1'b1;
-@@ -1253,6 +1294,71 @@
+@@ -1253,6 +1314,71 @@
          ahb_wait(next);
      endtask
  
@@ -165,7 +185,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      function automatic bit [11:0] var_address(input int n);
          return ADDR_VARS + 12'(4 * n);
      endfunction
-@@ -1366,6 +1472,7 @@
+@@ -1366,6 +1492,7 @@
              fail("video not running at the end of the run");
          end
          check_frames(1);
@@ -173,7 +193,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
          for (int lane = 0; lane < 3; lane++) begin
              if (tx_clock_edges[lane] < pix_count - 1 || tx_clock_edges[lane] > pix_count + 1) begin
                  fail($sformatf("clk_tx%0d rose %0d times, clk_pix %0d times", lane,
-@@ -1404,11 +1511,25 @@
+@@ -1404,11 +1531,25 @@
          end
      endtask
  
@@ -199,7 +219,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
          bit [31:0] status;
          start_up();
          program_and_commit(1, regen);
-@@ -1429,16 +1550,22 @@
+@@ -1429,16 +1570,22 @@
          resume_max_k = rx_count + 5;
          read_id = push_read(ADDR_STATUS);
          write_id = push_write(var_address(55), {16'h0, set_vars[1][55]});
@@ -222,7 +242,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
  
          // clk_rx stops mid-line, so the buffer runs dry
          wait_lane(5, 30);
-@@ -1448,6 +1575,10 @@
+@@ -1448,6 +1595,10 @@
          rx_clock_running = 1'b1;
          resume_min_k = rx_count + 1;
          resume_max_k = resume_limit();
@@ -233,7 +253,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
          check_frames(2);
          if (resumes != 3) begin
              fail($sformatf("video resumed %0d times, expected three", resumes));
-@@ -1480,11 +1611,19 @@
+@@ -1480,11 +1631,19 @@
              @(posedge clk_pix);
              resume_min_k = rx_count + 2;
              resume_max_k = rx_count + 2;
@@ -253,7 +273,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      endtask
  
      // clk_pix reset alone, and COMMIT against it
-@@ -2099,6 +2238,673 @@
+@@ -2099,6 +2258,894 @@
          end
      endtask
  
@@ -284,6 +304,73 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +        start_drain();
 +        wait_slip(SLIP_RX_STOP_LIMIT, what, reads);
 +        restart_rx();
++    endtask
++
++    // clk_pix stops with clk_rx running until the buffer is full. The stop
++    // starts at least a line before the next VSYNC run, so the restart stays
++    // clear of it.
++    task automatic stop_pix_full();
++        while (lane_line <= VSYNC_LINES || lane_line >= gen_blank_lines + V_ACTIVE - 1) begin
++            @(posedge clk_rx);
++        end
++        pix_clock_running = 1'b0;
++        start_drain();
++        repeat (FILL_WORDS) @(posedge clk_rx);
++    endtask
++
++    // clk_pix restarts with the buffer full. The read side reads at the first
++    // two edges and sees the full buffer through its synchronizer after the
++    // second, so the slip is taken in the cycle that starts there.
++    task automatic restart_pix_full(output real slip_time);
++        pix_clock_running = 1'b1;
++        @(posedge clk_pix);
++        slip_time = $realtime + pix_period;
++        resume_min_k = rx_count + 1;
++        resume_max_k = resume_limit();
++    endtask
++
++    // Reads of SLIP_STATUS in a stream from the first cycle after hresetn.
++    // The first shows SLIP clear, none before the slip shows it set, SLIP
++    // stays set once shown, and it is shown from set_by on. A negative
++    // set_by allows either outcome. Returns whether SLIP was shown.
++    task automatic check_after_hresetn(input int ids [STREAM_MAX], input int count,
++                                       input real release_time, input real slip_time,
++                                       input real set_by, input string what,
++                                       output bit shown, output real shown_at);
++        bit slip;
++        real start;
++        shown = 1'b0;
++        shown_at = -1.0;
++        start = 0.0;
++        for (int j = 0; j < count; j++) begin
++            slip_result(ids[j], $sformatf("SLIP_STATUS read after %s", what), slip);
++            start = ahb_done_time[ids[j] % AHB_RING] - hclk_period;
++            if (j == 0) begin
++                if (start - release_time > hclk_period) begin
++                    fail($sformatf("SLIP_STATUS read after %s was not taken in its first cycle", what));
++                end
++                if (slip) begin
++                    fail($sformatf("SLIP reads 1 in the first cycle after %s", what));
++                end
++            end
++            if (slip && start < slip_time) begin
++                fail($sformatf("SLIP set %0.3f ns before the slip after %s", slip_time - start, what));
++            end
++            if (shown && !slip) begin
++                fail($sformatf("SLIP cleared with no write of 1 after %s", what));
++            end
++            if (!slip && set_by >= 0.0 && start > set_by) begin
++                fail($sformatf("SLIP still clear %0.3f ns after the slip after %s, more than %0d hclk cycles",
++                               start - slip_time, what, SLIP_SET_CYCLES));
++            end
++            if (slip && !shown) begin
++                shown_at = start;
++            end
++            shown |= slip;
++        end
++        if (set_by >= 0.0 && start <= set_by) begin
++            fail($sformatf("reads after %s end before SLIP must be set", what));
++        end
 +    endtask
 +
 +    // hclk edge at ALIGN_PHASE of a clk_pix period after a clk_pix rise. The
@@ -627,6 +714,83 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +        check_frames(1);
 +    endtask
 +
++    // A slip timed against hresetn over the given hclk edges. clk_pix stops
++    // until the buffer is full and restarts so that the slip is taken at the
++    // offset from the first edge that samples hresetn low. A slip whose
++    // cycle ends before the last three hclk cycles of hresetn is cleared, one
++    // that starts after the release sets SLIP, and one in between may do
++    // either. Each trial adds to one of the counts below.
++    int near_cleared;
++    int near_kept;
++    int near_either_set;
++    int near_either_clear;
++
++    task automatic slip_near_hresetn(input int edges, input real offset);
++        int ids [STREAM_MAX];
++        real first_low;
++        real last_low;
++        real release_time;
++        real slip_time;
++        real set_by;
++        real shown_at;
++        bit cleared;
++        bit kept;
++        bit shown;
++        string what;
++        if (ahb_completed != ahb_issued) begin
++            fail("transfers still open before a slip near hresetn");
++        end
++        stop_pix_full();
++        @(posedge hclk);
++        first_low = $realtime + real'(HRESETN_LEAD) * hclk_period;
++        last_low = first_low + real'(edges - 1) * hclk_period;
++        fork
++            begin
++                #(first_low + offset - 1.25 * pix_period - $realtime);
++                restart_pix_full(slip_time);
++            end
++            begin
++                wait_hclk(HRESETN_LEAD - 1);
++                #(HRESET_DELAY);
++                hresetn = 1'b0;
++                for (int j = 0; j < NEAR_READS; j++) begin
++                    ids[j] = push_read(ADDR_SLIP);
++                end
++                if (edges > 1) begin
++                    wait_hclk(edges - 1);
++                end
++                release_hresetn();
++                release_time = $realtime;
++            end
++        join
++
++        what = $sformatf("hresetn over %0d edges with a slip %0.3f ns from its first edge", edges,
++                         slip_time - first_low);
++        cleared = slip_time + pix_period <= last_low - 3.0 * hclk_period;
++        kept = slip_time >= release_time;
++        set_by = kept ? slip_time + real'(SLIP_SET_CYCLES) * hclk_period : -1.0;
++        check_after_hresetn(ids, NEAR_READS, release_time, slip_time, set_by, what, shown, shown_at);
++        if (cleared && shown) begin
++            fail($sformatf("SLIP set after %s, which it clears", what));
++        end
++        $display("%s: SLIP %s", what, shown ? $sformatf("set, first read %0.3f ns after the slip",
++                                                         shown_at - slip_time) : "clear");
++        if (cleared) begin
++            near_cleared++;
++        end else if (kept) begin
++            near_kept++;
++        end else if (shown) begin
++            near_either_set++;
++        end else begin
++            near_either_clear++;
++        end
++
++        // Nothing sets SLIP again, neither the slip nor the reset
++        clear_slip($sformatf("SLIP after a write of 1 following %s", what));
++        expect_slip_quiet(SLIP_QUIET_READS, $sformatf("SLIP after %s and a write of 1", what));
++        wait_pix(REFILL_CYCLES);
++    endtask
++
 +    // Set against clear, and a slip in flight at each reset
 +    task automatic test_slip_timing();
 +        bit seen [STREAM_MAX];
@@ -794,6 +958,24 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +        restart_rx();
 +        expect_slip(1'b0, "SLIP after hresetn with a second slip in flight");
 +
++        // Slips swept from four hclk cycles ahead of a short hresetn to just
++        // after its release
++        for (int edges = 1; edges <= 3; edges++) begin
++            near_cleared = 0;
++            near_kept = 0;
++            near_either_set = 0;
++            near_either_clear = 0;
++            for (int step = 0; -4.0 * hclk_period + real'(step) * NEAR_STEP
++                    <= real'(edges - 1) * hclk_period + 1.2; step++) begin
++                slip_near_hresetn(edges, -4.0 * hclk_period + real'(step) * NEAR_STEP);
++            end
++            $display("hresetn over %0d edges: %0d slips cleared, %0d kept, %0d near the release set SLIP, %0d did not",
++                     edges, near_cleared, near_kept, near_either_set, near_either_clear);
++            if (near_cleared == 0 || near_kept == 0 || near_either_set + near_either_clear == 0) begin
++                fail($sformatf("slips not swept across hresetn over %0d edges", edges));
++            end
++        end
++
 +        take_slip("SLIP after the in-flight tests");
 +        clear_slip("SLIP at the end");
 +        check_frames(1);
@@ -862,6 +1044,51 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +        expect_slip(1'b0, $sformatf("SLIP after a clk_pix stop in the fill after %s", what));
 +    endtask
 +
++    // hresetn over the given hclk edges while clk_pix is stopped and the
++    // buffer fills, then clk_pix restarts at the given delay after an hclk
++    // rise and the read side takes a slip. The reset must neither set SLIP
++    // nor lose the slip.
++    task automatic hresetn_pix_stopped(input int edges, input real delay, input bit slip_before,
++                                       input string what);
++        int ids [STREAM_MAX];
++        real release_time;
++        real slip_time;
++        real phase;
++        real shown_at;
++        bit shown;
++        if (ahb_completed != ahb_issued) begin
++            fail($sformatf("transfers still open before %s", what));
++        end
++        stop_pix_full();
++        expect_slip(slip_before, $sformatf("SLIP with clk_pix stopped before %s", what));
++
++        @(posedge hclk);
++        #(HRESET_DELAY);
++        hresetn = 1'b0;
++        if (edges > 1) begin
++            wait_hclk(edges - 1);
++        end
++        for (int j = 0; j < RESTART_READS; j++) begin
++            ids[j] = push_read(ADDR_SLIP);
++        end
++        release_hresetn();
++        release_time = $realtime;
++
++        wait_hclk(RESTART_WAIT);
++        #(delay);
++        restart_pix_full(slip_time);
++        phase = $realtime - hclk_rise_time;
++        check_after_hresetn(ids, RESTART_READS, release_time, slip_time,
++                            slip_time + real'(SLIP_SET_CYCLES) * hclk_period, what, shown, shown_at);
++        $display("%s: clk_pix restarted %0.3f ns after an hclk rise, SLIP first read %0.3f ns after the slip",
++                 what, phase, shown_at - slip_time);
++
++        // One slip sets SLIP once
++        clear_slip($sformatf("SLIP after a write of 1 following %s", what));
++        expect_slip_quiet(SLIP_QUIET_READS, $sformatf("SLIP after %s and a write of 1", what));
++        wait_pix(REFILL_CYCLES);
++    endtask
++
 +    task automatic test_slip_resets();
 +        start_up();
 +        check_frames(1);
@@ -918,6 +1145,20 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
 +        resume_max_k = resume_limit();
 +        fill_pix_stop("rst_rx_n");
 +
++        // hresetn while clk_pix is stopped, over one edge and over five, with
++        // the restart swept across an hclk period. Every other trial ends with
++        // a slip that sets SLIP again, so the toggle meets hresetn at both
++        // values and the next hresetn finds SLIP set.
++        for (int trial = 0; trial < PIX_STOP_RESETS; trial++) begin
++            hresetn_pix_stopped(trial % 2 == 0 ? 1 : 5, 0.1 + real'(trial / 2) * hclk_period / 4.0,
++                                trial % 2 == 0 && trial > 0,
++                                $sformatf("hresetn %0d with clk_pix stopped", trial));
++            if (trial % 2 == 1) begin
++                take_slip($sformatf("SLIP after the slip that follows hresetn %0d", trial));
++            end
++        end
++        clear_slip("SLIP after the hresetn trials");
++
 +        // Slips still count after all of it
 +        take_slip("SLIP after the video resets");
 +        clear_slip("SLIP at the end");
@@ -927,7 +1168,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
      // Watchdog on simulated time, from the regenerations a test waits for
      function automatic int regenerations(input string name);
          case (name)
-@@ -2111,6 +2917,7 @@
+@@ -2111,6 +3158,7 @@
              "late": return 5;
              "extremes": return NSETS - 3;
              "handoff": return HANDOFF_TRIALS + 1;
@@ -935,7 +1176,7 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
              default: return 0;
          endcase
      endfunction
-@@ -2154,6 +2961,9 @@
+@@ -2154,6 +3202,9 @@
              "late": test_late();
              "extremes": test_extremes();
              "handoff": test_handoff();
@@ -945,8 +1186,8 @@ Release 1.3 testbench: SLIP_STATUS checks in the existing runs and the slip_regi
              default: fail($sformatf("unknown test %s", test_name));
          endcase
          finish_pass();
---- a/design.json	2026-12-23 07:09:31.384110139 +0000
-+++ b/design.json	2026-12-23 07:09:31.389449057 +0000
+--- a/design.json	2026-12-23 06:36:05.917261652 +0000
++++ b/design.json	2026-12-23 08:41:15.943453001 +0000
 @@ -78,7 +78,10 @@
        "+test=commits +rx_phase=0.66 +hclk_offset=1.6",
        "+test=late +rx_phase=0.49 +hclk_offset=2.3",
