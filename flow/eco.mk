@@ -77,8 +77,13 @@ $(ECO_BUILD)/eco_2_hold.odb: $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/slip.hash
 $(ECO_BUILD)/eco_3_hold.odb: $(ECO_BUILD)/eco_2_hold.odb $(ECO_BUILD)/slip.hash
 	$(call eco_stage,slip_hold_shift,$(ECO_ENV) STEP=hold_shift $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_slip.tcl)
 
+# A session that exits with 3 has listed a net whose pin the router could not
+# reach (flow/scripts/eco_slip.tcl, step route), and the step runs again.
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_3_hold.odb $(ECO_BUILD)/slip.hash
-	$(call eco_stage,slip_route,$(ECO_ENV) STEP=route $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_slip.tcl)
+	rm -f $(ECO_BUILD)/eco_access_nets.txt
+	$(call eco_stage,slip_route,(for attempt in 1 2 3 4 5; do \
+		$(ECO_ENV) STEP=route $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_slip.tcl; \
+		code=$$?; [ $$code = 3 ] || exit $$code; done; exit 1))
 
 # Release 1.2's stages from the routed database on, by the same scripts:
 # extraction in a session that writes no database, the threshold swaps of
@@ -161,3 +166,12 @@ eco-handoff-compare: eco-handoff handoff
 	cmp $(BUILD)/handoff/hdrr.lef $(ECO_BUILD)/handoff/hdrr.lef
 	cmp $(BUILD)/handoff/pin_order.csv $(ECO_BUILD)/handoff/pin_order.csv
 	@echo "eco-handoff-compare: LEF and pin order of $(ECO_BUILD) equal those of $(BUILD)"
+
+# Picture of the new cells and the nets routed again
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco.png
+
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.gds flow/scripts/eco_picture.py
+	$(call eco_stage,eco_picture,$(KLAYOUT) -zz -rd gds_file=$(ECO_BUILD)/final.gds -rd def_file=$(ECO_BUILD)/final.def \
+		-rd insts_file=$(ECO_BUILD)/eco_new_insts.txt -rd nets_file=$(ECO_BUILD)/eco_changed_nets.txt \
+		-rd png_file=$@ -rd platform_dir=$(PLATFORM_DIR) -r flow/scripts/eco_picture.py)

@@ -793,8 +793,13 @@ if {$step eq "route"} {
     # Each net whose pins changed loses its wires and is routed again along
     # its global route. Every other wire stays.
     set changed [read_list $build/eco_changed_nets.txt]
+    set access_list $build/eco_access_nets.txt
+    set access_nets {}
+    if {[file exists $access_list]} {
+        set access_nets [read_list $access_list]
+    }
     set destroyed 0
-    foreach name $changed {
+    foreach name [lsort -unique [concat $changed $access_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "changed net $name is not in the database"
@@ -805,42 +810,47 @@ if {$step eq "route"} {
             incr destroyed
         }
     }
-    note "nets rerouted: [llength $changed] ($destroyed had wires)"
+    note "nets rerouted: [llength [lsort -unique [concat $changed $access_nets]]] ($destroyed had wires, [llength $access_nets] for pin access)"
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 
     # The router can stop with DRT-1231, a pin without an access point, on
-    # a net that it rips up near the new wires. That net loses its wires
-    # too, and the route starts again, four times at most.
-    for {set attempt 1} {1} {incr attempt} {
-        set attempt_log $build/5_route_attempt_$attempt.log
-        set failed [catch {
-            tee -file $attempt_log {detailed_route \
-                -output_drc $build/5_route_drc.rpt \
-                -output_maze $build/5_route_maze.log \
-                -drc_report_iter_step 5 \
-                -verbose 1}
-        } message]
-        if {!$failed} {
-            break
-        }
+    # a net that it rips up near the new wires. The net is added to
+    # eco_access_nets.txt and the session exits with code 3, and make runs
+    # the step again from its input, where that net loses its wires too. A
+    # second route in the same session would start from the first one's
+    # half-routed state.
+    set attempt_log $build/5_route_attempt.log
+    set failed [catch {
+        tee -file $attempt_log {detailed_route \
+            -output_drc $build/5_route_drc.rpt \
+            -output_maze $build/5_route_maze.log \
+            -drc_report_iter_step 5 \
+            -verbose 1}
+    } message]
+    if {$failed} {
         set in [open $attempt_log]
         set text [read $in]
         close $in
-        if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error "detailed route, attempt $attempt: $message"
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "detailed route: $message"
         }
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "detailed route stopped at $pin, which has no net"
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set name [[$iterm getNet] getName]
+        if {$name in $access_nets} {
+            error "detailed route stopped again at $pin on $name"
         }
-        note "route attempt $attempt stopped at $pin without access, [$net getName] routed again"
+        set out [open $access_list a]
+        puts $out $name
+        close $out
+        note "route stopped at $pin without access, $name is routed again in the next session"
+        exit 3
     }
+    file delete $attempt_log
 
     if {[check_antennas -report_file $build/5_route_antennas.rpt] > 0} {
         repair_antennas
