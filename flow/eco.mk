@@ -77,13 +77,15 @@ $(ECO_BUILD)/eco_2_hold.odb: $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/slip.hash
 $(ECO_BUILD)/eco_3_hold.odb: $(ECO_BUILD)/eco_2_hold.odb $(ECO_BUILD)/slip.hash
 	$(call eco_stage,slip_hold_shift,$(ECO_ENV) STEP=hold_shift $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_slip.tcl)
 
-# A session that exits with 3 has listed a net whose pin the router could not
-# reach (flow/scripts/eco_slip.tcl, step route), and the step runs again.
-$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_3_hold.odb $(ECO_BUILD)/slip.hash
-	rm -f $(ECO_BUILD)/eco_access_nets.txt
-	$(call eco_stage,slip_route,(for attempt in 1 2 3 4 5; do \
-		$(ECO_ENV) STEP=route $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_slip.tcl; \
-		code=$$?; [ $$code = 3 ] || exit $$code; done; exit 1))
+# Fill and detailed route of every net along its global route, as release
+# 1.2's detailed route stage (flow/scripts/eco_route.tcl says why).
+ECO_ROUTE_SCRIPTS := flow/scripts/eco_route.tcl $(OPENROAD_COMMON)
+
+$(ECO_BUILD)/route.hash: FORCE
+	$(call input_hash,$(ECO_ROUTE_SCRIPTS),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS),$(OPENROAD) -version)
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_3_hold.odb $(ECO_BUILD)/route.hash
+	$(call eco_stage,slip_route,$(ECO_ENV) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_route.tcl)
 
 # Release 1.2's stages from the routed database on, by the same scripts:
 # extraction in a session that writes no database, the threshold swaps of

@@ -6,8 +6,8 @@
 # leaf's run, legalizes the new cells with every other cell locked, and routes
 # the changed nets globally. STEP hold_func and hold_shift hold-buffer the new
 # paths on global-route parasitics, one mode a session, since the shift SDC
-# cannot be read over the functional one. STEP route routes the changed nets in detail,
-# repairs antennas and fills again. Each step writes its own database.
+# cannot be read over the functional one. Each step writes its own database.
+# The detailed route is flow/scripts/eco_route.tcl.
 set step $::env(STEP)
 switch $step {
     edit {
@@ -26,13 +26,8 @@ switch $step {
         set input eco_2_hold
         set output eco_3_hold
     }
-    route {
-        set corners SS
-        set input eco_3_hold
-        set output 5_route
-    }
     default {
-        error "STEP is $step, expected edit, hold_func, hold_shift or route"
+        error "STEP is $step, expected edit, hold_func or hold_shift"
     }
 }
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -786,89 +781,6 @@ if {$step in {hold_func hold_shift}} {
     set out [open $build/eco_new_insts.txt w]
     puts $out [join [lmap inst $new_insts {$inst getName}] "\n"]
     close $out
-}
-
-if {$step eq "route"} {
-    # Detailed route of the changed nets
-    # Each net whose pins changed loses its wires and is routed again along
-    # its global route. Every other wire stays.
-    set changed [read_list $build/eco_changed_nets.txt]
-    set access_list $build/eco_access_nets.txt
-    set access_nets {}
-    if {[file exists $access_list]} {
-        set access_nets [read_list $access_list]
-    }
-    set destroyed 0
-    foreach name [lsort -unique [concat $changed $access_nets]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "changed net $name is not in the database"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    note "nets rerouted: [llength [lsort -unique [concat $changed $access_nets]]] ($destroyed had wires, [llength $access_nets] for pin access)"
-
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-
-    # The router can stop with DRT-1231, a pin without an access point, on
-    # a net that it rips up near the new wires. The net is added to
-    # eco_access_nets.txt and the session exits with code 3, and make runs
-    # the step again from its input, where that net loses its wires too. A
-    # second route in the same session would start from the first one's
-    # half-routed state.
-    set attempt_log $build/5_route_attempt.log
-    set failed [catch {
-        tee -file $attempt_log {detailed_route \
-            -output_drc $build/5_route_drc.rpt \
-            -output_maze $build/5_route_maze.log \
-            -drc_report_iter_step 5 \
-            -verbose 1}
-    } message]
-    if {$failed} {
-        set in [open $attempt_log]
-        set text [read $in]
-        close $in
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error "detailed route: $message"
-        }
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed route stopped at $pin, which has no net"
-        }
-        set name [[$iterm getNet] getName]
-        if {$name in $access_nets} {
-            error "detailed route stopped again at $pin on $name"
-        }
-        set out [open $access_list a]
-        puts $out $name
-        close $out
-        note "route stopped at $pin without access, $name is routed again in the next session"
-        exit 3
-    }
-    file delete $attempt_log
-
-    if {[check_antennas -report_file $build/5_route_antennas.rpt] > 0} {
-        repair_antennas
-        detailed_route \
-            -output_drc $build/5_route_drc.rpt \
-            -verbose 1
-    }
-
-    # Fill again, as in the detailed route stage of release 1.2
-    set fill_cells {}
-    foreach vt {R L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${cell}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
 }
 
 write_db $build/$output.odb
