@@ -18,7 +18,7 @@ a functional ECO) against the requirements, the specification, the RTL, the
 testbench, the flow, the chain check and the run records, before the RTL
 changed. R34 to R39 come from a review of the specification's change by a
 reviewer who had no part in it and read only the requirements, the
-specification and the change.
+specification and the change. R40 comes from the ECO's route trials.
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +315,10 @@ specification and the change.
        and a stage that extracts and then writes its database drops the
        router's min-area patches.
      - serious
-     - The ECO takes the fill out, places and edits, routes the changed nets
-       incrementally, fills again, and extracts in a session that writes no
-       database (eco.tcl, step extract).
+     - The ECO takes the fill out where a new cell goes, places and edits,
+       puts the fill back before the detailed route, as release 1.2's route
+       stage does, and extracts in a session that writes no database
+       (eco.tcl, step extract). R40 gives the route itself.
      - sign-off routing and drc on the ECO's database and GDS.
    * - R32
      - A hold buffer or an upsized cell placed after the final route lands
@@ -412,3 +413,20 @@ specification and the change.
        the copy of hresetn no longer touches the toggle.
      - the specification's Slip status; the patched testbench's byte and
        halfword accesses to 0x014.
+   * - R40
+     - The incremental detailed route of the ECO, with only the changed
+       nets' wires removed, did not converge. The router walks the whole
+       block, left 400 to 630 markers after its first pass and 870 to 1,200
+       later, and stopped each time, 20 to 35 minutes in, with DRT-1231 (a
+       pin without an access point) on a net that the ECO had not touched,
+       far from the change: scale_sum[12]_reg/SE, committed_set[875]_reg/D
+       and mixed[13]_reg/D in turn. Removing each such net's wires too and
+       routing again from the edited database found the next one.
+     - serious
+     - The route stage (flow/scripts/eco_route.tcl) puts the fill back,
+       removes every signal and clock wire and routes every net along the
+       global route that the database keeps, as release 1.2's detailed route
+       stage did from its global route. Placement, pins and global routes
+       are the edited database's. nets_rerouted records the count.
+     - sign-off routing, drc, slack and frozen on hdrr-eco in the release
+       run (runs/release-1.3.rst).

@@ -130,7 +130,16 @@ $(ECO_BUILD)/final_%.rpt: $(ECO_BUILD)/views/hdrr_SS.lib
 # The rules of release 1.2 run in the ECO folder, with its database, netlist,
 # views and chain list taken as they are (-o), so that make never reaches
 # back through the flow to an unpatched synthesis.
-ECO_KEEP := $(foreach file,final.odb final.gds views/hdrr_SS.lib views/hdrr_TT.lib views/hdrr_FF.lib 3_place.odb,-o $(ECO_BUILD)/$(file))
+# Every stage file of the flow is named, whether the ECO folder has it or not:
+# a rule of the ECO and one of the flow share 5_route.odb, and make joins
+# their prerequisites, so without the whole list the release run's first
+# hand-off rebuilt the flow from the patched synthesis in the ECO folder
+# (runs/release-1.3.rst).
+ECO_STAGE_FILES := synth.v 2_floorplan.odb 3_1_place_gp.odb 3_place.odb 4_1_cts.odb 4_1_scan.odb 4_2_cts.odb \
+	4_cts.odb 5_1_1_grt.odb 5_1_grt.odb eco_1_edit.odb eco_2_hold.odb eco_3_hold.odb 5_route.odb 5_route.spef \
+	5_2_eco.odb 5_3_eco.odb 5_4_eco.odb final.odb final.v final.def final.gds \
+	views/hdrr_SS.lib views/hdrr_TT.lib views/hdrr_FF.lib
+ECO_KEEP := $(foreach file,$(ECO_STAGE_FILES),-o $(ECO_BUILD)/$(file))
 ECO_MAKE := $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) $(ECO_KEEP)
 
 eco-own-checks: eco-xcheck-final eco-latency eco-scan-shift eco-check-chains eco-timing-report \
