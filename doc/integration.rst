@@ -25,6 +25,12 @@ moved east by 0.048 to 0.144 um, so a parent takes the new LEF and pin
 order. The figures stand in two tables, `Figures of run 24`_ and `Crossing
 and lane reports`_, so that a later run replaces them in one place.
 
+Release 1.3, not yet released, adds the SLIP_STATUS register at 0x014
+(interface, Registers) as a functional ECO on release 1.2's database. Its
+outline, pins and pin order are release 1.2's, so a parent keeps release
+1.2's LEF and pin order; `Release 1.3`_ below gives what changes for
+integration and the figures of run 30.
+
 Views
 =====
 
@@ -214,12 +220,12 @@ inverts.
 ======== ======== ======== ==================
 chain    domain   stages   output
 ======== ======== ======== ==================
-0 to 5   clk_pix  1,319    inverted
+0 to 5   clk_pix  1,320    unchanged
 6        clk_rx   59       inverted
 7        hclk     1,138    unchanged
 ======== ======== ======== ==================
 
-The chains hold 9,111 scan flops. The 12 flops of the six reset
+The chains hold 9,117 scan flops (run 24). The 12 flops of the six reset
 synchronizers are not scanned, because they set and clear asynchronously
 and ASAP7 has no scan flop with an asynchronous reset. test_mode holds
 every reset synchronizer out of reset, because scan controls every
@@ -288,11 +294,11 @@ The block is signed off, and these points stand open:
   stays the reference for the 35 ps window.
 * Four small register groups with a load enable (20 bits) keep it in a
   multiplexer instead of a clock gate (specification, Ungated registers).
-* Hold takes 6,181 buffers, 10.5% of the placed cells; 893 of them serve
-  scan inputs where a chain passes from one clock leaf to the next
-  (runs/hold-buffers.rst).
-* One mutant survives the bench: ``phase == TABLES`` stuck at 0 in
-  rtl/hdrr_tse.sv, which the README explains.
+* Hold takes 5,054 buffers in run 24; 1,172 of them serve scan inputs
+  where a chain passes from one clock leaf to the next
+  (runs/hold-buffers.rst, README).
+* Two control mutants survive the bench, ``u_tse.walk_first`` stuck at 1
+  and ``phase == TABLES`` stuck at 0, which the README explains.
 * The lane-output multicycle rests on a testbench assertion and the timing
   argument in the specification, not on a formal proof.
 
@@ -368,3 +374,30 @@ middle of its lane. rst_rx_n is on the west edge near the north-west corner,
 and clk_pix, rst_pix_n and the test pins are on the south edge.
 
 .. include:: pin_order.rst
+
+Release 1.3
+===========
+
+Release 1.3 is an ECO on release 1.2's final database (runs/release-1.3.rst).
+For integration:
+
+* SLIP_STATUS at 0x014 is new, read-write-one-to-clear, with SLIP in bit 0
+  (interface, Registers and Requests that meet). hresetn clears it; a
+  reset of clk_pix or clk_rx alone neither sets nor clears it. Every other
+  register and every port behave as in release 1.2.
+* The slip toggle crosses from clk_pix to hclk through a two-stage
+  synchronizer and is bounded at 841.75 ps like the other crossings, so the
+  block SDC holds 1,138 bounded crossing paths against 1,137. Its slack in
+  run 30 is +567.9 ps at SS and +713.3 ps at FF.
+* LEF and pin order are release 1.2's; ``make eco-handoff-compare`` holds
+  the ECO's hand-off to release 1.2's by cmp.
+* The scan chains grow by the nine new flops: chains 0 to 2 have 1,321
+  stages and chains 3 to 5 1,320 on clk_pix, chain 6 59 on clk_rx and chain
+  7 1,144 on hclk, 9,126 scan flops in all. The ECO's chain list is
+  build/hdrr_eco/scan_chains_cts.txt.
+* Run 30's sign-off figures: func setup +8.1 ps at SS, hold +3.5 ps at FF
+  in func and shift, clk_pix skew 64.7 ps and insertion 337.9 ps at SS,
+  cell area 8,523.0 um2, power 48.5 mW on the workload, static IR drop
+  1.26%. Liberty, SPEF and SDC views are in build/hdrr_eco/handoff.
+* Until the release run is made, release 1.2 stays the signed-off hand-off.
+

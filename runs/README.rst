@@ -36,6 +36,13 @@ cause and fix for each.
 23  window -30 to +35 ps             grt       0.0       0          +15.0   0        --    --        release-1.2.rst
 24  release 1.2 from empty           final     +6.5      0          +4.1    0        0     8,516     release-1.2.rst
 25  release run at 171541d           final     +6.5      0          +4.1    0        0     8,516     release-1.2.rst
+26  release 1.2 rebuilt at 0768d69   final     +6.5      0          +4.1    0        0     8,516     release-1.3.rst
+27  ECO route, all fill out          route     --        --         --      --       --    --        release-1.3.rst
+28  ECO route, fill kept, retries    route     --        --         --      --       >400  --        release-1.3.rst
+29  ECO route, a session a retry     route     --        --         --      --       >400  --        release-1.3.rst
+30  release 1.3 ECO, --record        final     +8.1      0          +3.5    0        0     8,523     release-1.3.rst
+31  router on 1.2's final.odb        route     --        --         --      --       418   --        release-1.3.rst
+32  router on 1.2's 5_route.odb      route     --        --         --      --       418   --        release-1.3.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -103,3 +110,27 @@ Row 25 is the release run of release 1.2: ``signoff run --release`` on run
 24's build folder at 171541d, which differs from 247c0ad only in
 documents, runs/ and runs/signoff.csv. It passed the release bars, the
 record against runs/signoff.csv among them (release-1.2.rst).
+
+Row 26 is one ``make signoff`` from an empty build folder at 0768d69. It
+rebuilt release 1.2 with final.odb and final.v byte-identical to run 24's
+and reached SIGNOFF PASS (29 checks) with every own check passing. Its build
+folder was lost with the machine; the figures are those written down then.
+
+Rows 27 to 29 are trials of an incremental detailed route of the ECO on run
+24's database, with only the changed nets' wires removed. Each stopped with
+DRT-1231 on a pin that the ECO had not touched; 28 and 29 had 400 to 630
+markers after the router's first pass and 870 to 1,200 later. Their logs
+were lost with the machine (release-1.3.rst).
+
+Row 30 is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder at 80cb359, whose ECO stages ran at e74151d. It rebuilt and signed
+off release 1.2 (its recorded figures unchanged) and signed off the ECO,
+hdrr-eco, with every goal; the ECO's own checks ran afterwards at b81bac6,
+once a hand-off sub-make that had rebuilt stages in the ECO folder was
+fixed (release-1.3.rst). Its WNS, hold and area are the ECO's.
+
+Rows 31 and 32 ran the detailed router, first pass only, on run 30's
+release 1.2 final.odb and 5_route.odb as they are. Both stopped with the
+same DRT-1231 after 287 and then 418 markers, which is why the ECO routes
+every net (release-1.3.rst). Their DRC column is the marker count when the
+error came.

@@ -19,6 +19,37 @@ north-west corner under the input pins, each unit's cells in its own colour
 and the pin groups on the north and south edges. runs/layout.png shows the
 routing layers M2 to M7 of the same database.
 
+## Release 1.3 (not yet released)
+
+Release 1.3 adds SLIP_STATUS at 0x014, a sticky, write-one-to-clear bit
+that shows that the elastic buffer's read side went back to its fill while
+video ran (doc/interface.rst, Registers; the specification, Slip status).
+It is a functional ECO on release 1.2's routed database: rtl/ and tb/ stay
+release 1.2's, and eco/rtl.patch and eco/tb.patch are applied by make to a
+copy in build/hdrr_eco/src. The ECO's stages (flow/eco.mk) add 9 registers,
+38 logic cells and 3 hold buffers to a copy of release 1.2's final
+database, hang each register on an existing clock leaf, splice it into a
+scan chain, route and sign it off with signoff/hdrr_eco.toml (hdrr-eco).
+No start cell moves, and the outline, pins and pin order stay release
+1.2's, so a parent keeps release 1.2's LEF and pin order.
+
+Run 30 (runs/release-1.3.rst) rebuilt release 1.2 from empty, signed it off
+again, and signed off the ECO: SIGNOFF PASS hdrr-eco, 29 checks, with every
+goal (cell area 8,523.0 of 8,600 um2, power 48.5 of 52.0 mW, cells_added 50
+of 100, cells_moved 0), func setup +8.1 ps at SS and hold +3.5 ps at FF.
+It was not one uninterrupted run: a hand-off sub-make rebuilt flow stages in
+the ECO folder and overwrote the ECO's chain list, which was fixed at
+b81bac6, and the ECO's own checks ran after that. The release run, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty
+folder and `signoff run signoff/hdrr_eco.toml --release`, is still to be
+made, so release 1.2 is the signed-off release.
+
+The ECO's detailed route removes every wire and routes every net again
+along the kept global routes, as release 1.2's route stage did, because the
+router stopped each incremental route with DRT-1231 on untouched pins; run
+on release 1.2's own routed database with nothing changed, it stops the
+same way (runs/release-1.3.rst, rows 31 and 32).
+
 ## Release 1.2
 
 Release 1.2 is commit 171541d: the database of run 24, one
@@ -60,9 +91,12 @@ What changed from 1.1:
 * `make clock-gating` also lists the macro clock pins and their sources,
   and signoff/hdrr.toml holds the release's power goal, at most 52.0 mW.
 
-Release 1.1 is rebuilt from its own commit: `git checkout 7b90ac2`, then
-`make signoff` with build/ pointing at an empty folder, and release 1.0 the
-same way from 2950f93 (run 14 did so for 1.0 and equalled run 11).
+Release 1.2 is rebuilt from its own commit: `git checkout 171541d`, then
+`make signoff` with build/ pointing at an empty folder (run 26 did so at
+0768d69, which differs only in documents, and equalled run 24 byte for
+byte; run 30 rebuilt it again ahead of the ECO). Release 1.1 is rebuilt the
+same way from 7b90ac2, and release 1.0 from 2950f93 (run 14 did so for 1.0
+and equalled run 11).
 
 ## Release 1.1
 
@@ -214,6 +248,8 @@ file read at FF and a deleted false path, runs/handoff.rst).
 
 Open:
 
+* Release 1.3's release run is still to be made (Release 1.3 above and
+  runs/release-1.3.rst); its ECO signed off in run 30, in steps.
 * 1,172 hold buffers serve scan inputs (893 in 1.1), where a chain passes
   from one clock leaf to the next; 204 SI pins would fail hold at FF
   without them. The leaves' order within a chain is nearest first, not by
@@ -271,7 +307,11 @@ sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global placement (which stops on an unconstrained endpoint, an SDC
 object that matches nothing, an illegal macro, an unconnected supply or a
 cell without a load), the load check's self-test, the floorplan and scan
-checks, and `signoff run --early` on the placed database.
+checks, and `signoff run --early` on the placed database. It also runs
+hdrr-eco's lock, design, bench, coverage and mutant checks on the patched
+copy of the RTL and testbench, and the latency check on the patched RTL;
+with both mutant runs it took 10 minutes 28 seconds in a dry run of CI at
+80cb359.
 
 `make place` builds up to placement, `make gds` to the GDS and `make
 handoff` the hand-off for chip integration in build/hdrr/handoff/ (GDS, LEF
@@ -284,7 +324,21 @@ runs/signoff.csv. `make reports`, `make hold-buffers`, `make clock-gating`
 and `make unit-picture` write the stage reports, the hold-loss and
 hold-buffer counts, the clock-gating share and the placement picture.
 `make check-chains` checks the chains of the final database. build/ holds
-every result. In run 11, on 15 cores to itself, the detailed route took 50
+every result.
+
+`make signoff` then runs the ECO of release 1.3 on release 1.2's final
+database and signs it off (build/signoff/eco), and runs the ECO's own
+checks. The ECO's targets are `make eco-src` (the patched copy in
+build/hdrr_eco/src), `make eco-synth`, `make eco` (its stages up to the
+GDS, views and reports), `make eco-handoff` (the hand-off from the ECO's
+database in build/hdrr_eco/handoff), `make eco-own-checks` (xcheck on the
+final netlist, latency, scan shift, check-chains, timing report, hold
+buffers, clock gating and the LEF and pin-order compare with release 1.2's
+hand-off) and `make eco-picture`. They take the ECO folder's files as they
+are and rebuild no flow stage. In run 30 the ECO's stages took 64 minutes,
+54 of them in the detailed route.
+
+In run 11, on 15 cores to itself, the detailed route took 50
 minutes at 8 threads, the sign-off 11 minutes and the whole `make signoff`
 from empty 1 hour 47 minutes; run 24 took 2 hours 17 minutes, 61 minutes
 of it in the detailed route.
