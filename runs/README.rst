@@ -43,6 +43,7 @@ cause and fix for each.
 30  release 1.3 ECO, --record        final     +8.1      0          +3.5    0        0     8,523     release-1.3.rst
 31  router on 1.2's final.odb        route     --        --         --      --       418   --        release-1.3.rst
 32  router on 1.2's 5_route.odb      route     --        --         --      --       418   --        release-1.3.rst
+33  ECO --release at 6f3fcc5         final     +8.1      0          +3.5    0        0     8,523     release-1.3.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -134,3 +135,8 @@ release 1.2 final.odb and 5_route.odb as they are. Both stopped with the
 same DRT-1231 after 287 and then 418 markers, which is why the ECO routes
 every net (release-1.3.rst). Their DRC column is the marker count when the
 error came.
+
+Row 33 is ``signoff run signoff/hdrr_eco.toml --release`` on run 30's build
+folder at 6f3fcc5. It passed the release bars (30 checks, the lock and the
+record against runs/signoff.csv among them), but run 30 was not one
+uninterrupted run, so release 1.3 is not yet released (release-1.3.rst).

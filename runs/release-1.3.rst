@@ -48,6 +48,19 @@ that the release asks for: its ECO part ran at e74151d, its chain list was
 restored by hand from a rerun of a stage, and its ECO own checks ran
 separately at b81bac6. That run is still to be made.
 
+Run 33 was ``signoff run signoff/hdrr_eco.toml -D build=build/hdrr -D
+eco=build/hdrr_eco -j 8 --out build/signoff/release-eco --release`` on run
+30's build folder at 6f3fcc5, the commit that records run 30. It printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 129 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hdrr-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It shows that run 30's ECO passes the release bars and its figures match
+runs/signoff.csv. It does not stand in for the missing release run.
+
 The logic
 ---------
 

@@ -39,7 +39,9 @@ goal (cell area 8,523.0 of 8,600 um2, power 48.5 of 52.0 mW, cells_added 50
 of 100, cells_moved 0), func setup +8.1 ps at SS and hold +3.5 ps at FF.
 It was not one uninterrupted run: a hand-off sub-make rebuilt flow stages in
 the ECO folder and overwrote the ECO's chain list, which was fixed at
-b81bac6, and the ECO's own checks ran after that. The release run, one
+b81bac6, and the ECO's own checks ran after that. Run 33, `signoff run
+signoff/hdrr_eco.toml --release` on run 30's build at 6f3fcc5, passed the
+release bars (30 checks, lock and record among them). The release run, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty
 folder and `signoff run signoff/hdrr_eco.toml --release`, is still to be
 made, so release 1.2 is the signed-off release.
@@ -310,8 +312,8 @@ cell without a load), the load check's self-test, the floorplan and scan
 checks, and `signoff run --early` on the placed database. It also runs
 hdrr-eco's lock, design, bench, coverage and mutant checks on the patched
 copy of the RTL and testbench, and the latency check on the patched RTL;
-with both mutant runs it took 10 minutes 28 seconds in a dry run of CI at
-80cb359.
+with both mutant runs a dry run of CI took 10 minutes 28 seconds at 80cb359
+and passed again at 6f3fcc5.
 
 `make place` builds up to placement, `make gds` to the GDS and `make
 handoff` the hand-off for chip integration in build/hdrr/handoff/ (GDS, LEF
