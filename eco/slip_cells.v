@@ -1,4 +1,5 @@
-// Release 1.3 ECO: the slip status logic in terms of release 1.2's netlist
+// Release 1.3 ECO: the slip status, the follow after an overrun and the owned
+// acknowledge in terms of release 1.2's netlist
 //
 // Every input is a net of the release 1.2 database or the QN output of a new
 // register (SDFHx1 has only QN), and every output drives a new register's D
@@ -17,10 +18,21 @@ module slip_cells (
     input  logic        armed_qn,
     input  logic        slip_qn_pix,
     input  logic        slip_toggle_qn,
+    input  logic        overrun,
+    input  logic [5:0]  write_gray_qn,
+    input  logic [5:0]  read_gray_qn,
+    input  logic        follow_0_qn,
+    input  logic        follow_1_qn,
+    input  logic        follow_2_qn,
     output logic        armed_d,
     output logic        slip_event,
     output logic        slip_toggle_d,
     output logic        slip_toggle,
+    output logic        read_gate_enable_new,
+    output logic        reading_d_new,
+    output logic        follow_0_d,
+    output logic        follow_1_d,
+    output logic        follow_2_d,
 
     // register slave, hclk
     input  logic        slip_meta_qn,
@@ -31,6 +43,11 @@ module slip_cells (
     input  logic        write_slip_qn,
     input  logic        hresetn,
     input  logic        hresetn_q_qn,
+    input  logic        hresetn_q2_qn,
+    input  logic        ack_sync_qn,
+    input  logic        ack_armed_qn,
+    input  logic        commit_req_qn,
+    input  logic        pix_in_reset_qn,
     input  logic        hsel,
     input  logic        hready,
     input  logic        htrans_1,
@@ -47,21 +64,46 @@ module slip_cells (
     output logic        read_slip_d,
     output logic        write_slip_d,
     output logic        error_first_d,
-    output logic        hrdata_0
+    output logic        hrdata_0,
+    output logic        hresetn_q2_d,
+    output logic        ack_armed_d,
+    output logic        ack_n
 );
 
-    // Slip event
-    // read_gate_enable is reading | overrun | read_reset and reading_d is
-    // ~read_reset & reading_next, so the event is (reading | overrun) &
-    // ~reading_next, which is underflow | overrun. Both come late from the
-    // level compare, so the last two gates are placed by hand and the late
-    // inputs pass one gate each.
+    // Follow after an overrun
+    // overrun is the level compare that release 1.2's pointer logic and clock
+    // gate take. The read pointer's clock gate also opens for a follow step,
+    // when that logic takes read_ptr + 1, and reading_next is held low while
+    // following.
     logic read_reset_n;
+    logic [2:0] follow_count;
+    logic following;
+    logic write_moved;
+    logic follow_step;
+    logic [2:0] follow_next;
+
+    assign read_reset_n = ~rst_pix & rx_rst_in_pix_qn;
+    assign follow_count = ~{follow_2_qn, follow_1_qn, follow_0_qn};
+    assign following = follow_count != 3'd0;
+    assign write_moved = write_gray_qn != read_gray_qn;
+    assign follow_step = following & write_moved;
+    assign read_gate_enable_new = read_gate_enable | follow_step;
+    assign reading_d_new = reading_d & ~following;
+    assign follow_next = overrun ? 3'd7 : follow_count - {2'd0, follow_step};
+    assign follow_0_d = read_reset_n & follow_next[0];
+    assign follow_1_d = read_reset_n & follow_next[1];
+    assign follow_2_d = read_reset_n & follow_next[2];
+
+    // Slip event
+    // read_gate_enable is reading | skip | read_reset and reading_d is
+    // ~read_reset & reading_next, so with following low the event is
+    // (reading | overrun) & ~reading_next, which is underflow | overrun. Both
+    // come late from the level compare, so the last two gates are placed by
+    // hand and the late inputs pass one gate each.
     logic armed;
     logic early;
     logic gate_early_n;
 
-    assign read_reset_n = ~rst_pix & rx_rst_in_pix_qn;
     assign armed = ~armed_qn;
     assign early = read_reset_n & armed & ~rx_rst_in_pix_raw;
 
@@ -71,17 +113,18 @@ module slip_cells (
         .Y (gate_early_n)
     );
 
-    NOR2x1_ASAP7_75t_R u_event (
+    NOR3x1_ASAP7_75t_R u_event (
         .A (gate_early_n),
         .B (reading_d),
+        .C (following),
         .Y (slip_event)
     );
 
     assign armed_d = read_reset_n & (armed | ~reading_qn);
 
-    // Toggle, with no reset, flipped by the registered event
+    // Toggle, with no reset, flipped by the registered event outside rst_pix
     assign slip_toggle = ~slip_toggle_qn;
-    assign slip_toggle_d = slip_toggle ^ ~slip_qn_pix;
+    assign slip_toggle_d = slip_toggle ^ (~slip_qn_pix & ~rst_pix);
 
     // Synchronized toggle and SLIP
     logic slip_sync;
@@ -97,7 +140,8 @@ module slip_cells (
     assign slip_seen_d = slip_sync;
     assign slip_set = slip_sync ^ slip_seen;
     assign slip_clear = ~write_slip_qn & hwdata_0;
-    assign slip_d = hresetn & ~hresetn_q_qn & (slip_set | (slip & ~slip_clear));
+    assign hresetn_q2_d = ~hresetn_q_qn;
+    assign slip_d = hresetn & ~hresetn_q_qn & ~hresetn_q2_qn & (slip_set | (slip & ~slip_clear));
 
     // SLIP_STATUS at 0x014
     logic at_slip;
@@ -109,5 +153,14 @@ module slip_cells (
     assign write_slip_d = hresetn & (hreadyout ? slip_access & hwrite : ~write_slip_qn);
     assign error_first_d = error_first_d_old & ~at_slip;
     assign hrdata_0 = hrdata_0_old | (~read_slip_qn & slip);
+
+    // Owned acknowledge
+    // ack_n replaces the synchronized acknowledge's QN at every functional
+    // load, so busy, the request's clear and DONE see ack_sync & ack_armed.
+    logic ack_sync;
+
+    assign ack_sync = ~ack_sync_qn;
+    assign ack_armed_d = hresetn & pix_in_reset_qn & (ack_sync ? ~ack_armed_qn : ~commit_req_qn);
+    assign ack_n = ~(ack_sync & ~ack_armed_qn);
 
 endmodule

@@ -1,4 +1,5 @@
-# Release 1.3 ECO: the slip status on release 1.2's final database
+# Release 1.3 ECO: the slip status, the follow after an overrun and the owned
+# acknowledge on release 1.2's final database
 #
 # STEP edit takes the fill out, adds the new registers and the mapped cells of
 # eco/slip_cells.v (slip_cells.v in the ECO folder), hangs each register on an
@@ -49,6 +50,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix slip_eco
 
+# The database escapes the brackets of a bus bit in a flattened name
+proc db_name {name} {
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 # New registers: name, clock, the register whose nearest leaf it takes, the module
 # port of slip_cells that drives its D pin, and the port that its QN feeds.
 # The names are those of the patched RTL's synthesis.
@@ -62,7 +68,13 @@ set registers {
     {u_ahb.slip_reg              hclk    u_ahb.read_id_reg    slip_d        slip_qn}
     {u_ahb.read_slip_reg         hclk    u_ahb.read_id_reg    read_slip_d   read_slip_qn}
     {u_ahb.write_slip_reg        hclk    u_ahb.read_id_reg    write_slip_d  write_slip_qn}
+    {u_eb.follow_count[0]_reg    clk_pix u_eb.reading_reg     follow_0_d    follow_0_qn}
+    {u_eb.follow_count[1]_reg    clk_pix u_eb.reading_reg     follow_1_d    follow_1_qn}
+    {u_eb.follow_count[2]_reg    clk_pix u_eb.reading_reg     follow_2_d    follow_2_qn}
+    {u_ahb.ack_armed_reg         hclk    u_ahb.read_id_reg    ack_armed_d   ack_armed_qn}
+    {hresetn_q2_reg              hclk    hresetn_q_reg        hresetn_q2_d  hresetn_q2_qn}
 }
+set registers [lmap register $registers {lreplace $register 0 0 [db_name [lindex $register 0]]}]
 set register_master SDFHx1_ASAP7_75t_L
 
 proc driver_of {net} {
@@ -85,6 +97,21 @@ proc find_inst {name} {
         error "no instance $name"
     }
     return $inst
+}
+
+# The output net of a cell of release 1.2's synthesis, checked against the
+# function that the ECO expects of it
+proc cell_net {inst_name function} {
+    set inst [find_inst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {![string match ${function}x* $master]} {
+        error "$inst_name is $master, expected a $function"
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        error "$inst_name/Y has no net"
+    }
+    return $net
 }
 
 proc pin_net {inst_name pin} {
@@ -231,6 +258,17 @@ if {$step eq "edit"} {
     dict set port_net rx_rst_in_pix_qn [pin_net rx_rst_in_pix_reg QN]
     dict set port_net rx_rst_in_pix_raw [pin_net u_rx_rst_pix_sync.stage2_reg QN]
     dict set port_net hresetn_q_qn [pin_net hresetn_q_reg QN]
+    dict set port_net ack_sync_qn [pin_net u_ahb.ack_sync_reg QN]
+    dict set port_net commit_req_qn [pin_net commit_req_reg QN]
+    dict set port_net pix_in_reset_qn [pin_net pix_rst_in_h_reg QN]
+    for {set b 0} {$b < 6} {incr b} {
+        dict set port_net "write_gray_qn\[$b\]" [pin_net [db_name "u_eb.g_write_gray_sync\[$b\].u_sync.q_reg"] QN]
+        dict set port_net "read_gray_qn\[$b\]" [pin_net [db_name "u_eb.g_read_gray_sync\[$b\].u_sync.d_reg"] QN]
+    }
+
+    # The level compare of 16 or more, as release 1.2's synthesis named the
+    # gate that feeds the Gray pointer's multiplexers and the clock gate
+    dict set port_net overrun [cell_net _63422_ NAND2]
     foreach {port name} {hresetn hresetn hsel hsel hready hready htrans_1 htrans[1] hwrite hwrite hwdata_0 hwdata[0]} {
         dict set port_net $port [port_logic_net $name]
     }
@@ -284,9 +322,52 @@ if {$step eq "edit"} {
     } {
         dict set port_net $port [new_net "${prefix}_$net_name"]
     }
+    foreach {port net_name} {
+        read_gate_enable_new gate_enable reading_d_new reading_d
+        follow_0_d follow_0_d follow_1_d follow_1_d follow_2_d follow_2_d
+        hresetn_q2_d hresetn_q2_d ack_armed_d ack_armed_d ack_n ack_n
+    } {
+        dict set port_net $port [new_net "${prefix}_$net_name"]
+    }
     foreach register $registers {
         lassign $register name clock beside d_port qn_port
         [[find_inst $name] findITerm D] connect [dict get $port_net $d_port]
+    }
+
+    # Pins that a new output takes over
+    set replaced {}
+    foreach {inst_name pin new_port} {
+        u_eb.u_read_ptr_gate.u_icg ENA read_gate_enable_new
+        u_eb.reading_reg D reading_d_new
+    } {
+        set iterm [[find_inst $inst_name] findITerm $pin]
+        lappend replaced [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [dict get $port_net $new_port]
+        note "pin $inst_name/$pin: to [[dict get $port_net $new_port] getName]"
+    }
+
+    # A net that a new output takes over: every load moves but scan inputs,
+    # which keep their chain. No new cell is connected yet.
+    foreach {old_port new_port} {ack_sync_qn ack_n} {
+        set old_net [dict get $port_net $old_port]
+        set moved 0
+        foreach iterm [$old_net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                error "[$old_net getName] drives a buffer, [[$iterm getInst] getName]"
+            }
+            $iterm disconnect
+            $iterm connect [dict get $port_net $new_port]
+            incr moved
+        }
+        if {$moved == 0} {
+            error "[$old_net getName] has no load to move"
+        }
+        lappend replaced $old_net
+        note "net [$old_net getName]: $moved loads to [[dict get $port_net $new_port] getName]"
     }
     $error_first_d disconnect
     $error_first_d connect [dict get $port_net error_first_d]
@@ -614,7 +695,7 @@ if {$step eq "edit"} {
             }
         }
     }
-    foreach net [list [dict get $port_net error_first_d_old] [dict get $port_net hrdata_0_old]] {
+    foreach net [list [dict get $port_net error_first_d_old] [dict get $port_net hrdata_0_old] {*}$replaced] {
         dict set changed [$net getName] 1
     }
     set out [open $build/eco_changed_nets.txt w]
@@ -635,10 +716,10 @@ proc read_list {path} {
 
 if {$step in {hold_func hold_shift}} {
     # Hold and setup of the new paths on global-route parasitics
-    # Every endpoint that a new cell reaches, and the pins of the new
-    # registers, are held to the specification's hold margin at both corners,
-    # in each mode in turn, by a buffer ahead of the endpoint. No other path
-    # is touched.
+    # Every path through a new cell, and every path into a new register, is
+    # held to the specification's hold margin at both corners, in each mode
+    # in turn, by a buffer ahead of its endpoint. Release 1.2's own paths into
+    # those endpoints keep their slack and are not repaired here.
     source $platform/setRC.tcl
     set ::clock_tree_built 1
     set new_insts [lmap name [read_list $build/eco_new_insts.txt] {find_inst $name}]
@@ -653,6 +734,7 @@ if {$step in {hold_func hold_shift}} {
     proc endpoints {} {
         set pins {}
         set starts {}
+        set ::new_registers {}
         foreach inst $::new_insts {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -661,21 +743,33 @@ if {$step in {hold_func hold_shift}} {
                 if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI}
                         && [string match SDFH* [[$inst getMaster] getName]]} {
                     lappend pins [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+                    lappend ::new_registers [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
                 }
             }
         }
         foreach pin [get_fanout -from $starts -endpoints_only -flat] {
             lappend pins [get_full_name $pin]
         }
+        set ::starts $starts
         return [lsort -unique $pins]
     }
 
+    # Worst slack of the paths through a new cell into a pin, or of every
+    # path into a new register's pin
     proc worst {pin kind} {
         set object [get_pins -quiet $pin]
         if {$object eq ""} {
             set object [get_ports $pin]
         }
-        set value [get_property $object slack_$kind]
+        if {$pin in $::new_registers} {
+            set value [get_property $object slack_$kind]
+        } else {
+            set paths [find_timing_paths -through $::starts -to $object -path_delay $kind]
+            set value 1e9
+            foreach path $paths {
+                set value [expr {min($value, [get_property $path slack])}]
+            }
+        }
         if {![string is double -strict $value] || abs($value) > 1e6} {
             return 1e9
         }

@@ -110,7 +110,11 @@ set_false_path -hold -from $gray_write_launch -to $gray_write
 
 set gray_read [require [crossing_pins first clk_pix clk_rx] "read pointer synchronizer in clk_rx"]
 set gray_read_launch [require [launch_registers clk_pix $gray_read] "read pointer register in clk_pix"]
-# Read pointer into the write side, bounded as the write pointer.
+# Read pointer into the write side, bounded as the write pointer. The move
+# after an overrun changes several bits at once, and the write side can take
+# a mix of old and new bits for one cycle and drop a word. The read side then
+# steps one entry for each of the next seven writes it sees, so every word
+# dropped that way lies behind the entry from which it fills again.
 set_max_delay $crossing_bound -ignore_clock_latency -from $gray_read_launch -to $gray_read
 # Read pointer: no hold relation between asynchronous clocks.
 set_false_path -hold -from $gray_read_launch -to $gray_read

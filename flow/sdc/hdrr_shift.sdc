@@ -35,8 +35,7 @@ set_output_delay {*}$shift_timing -max 2000 $outputs
 # scan_en is high while shifting, so every scan flop takes its scan input and
 # every clock gate is open. OpenSTA then passes no edge through the gates and
 # its own reports leave the gated registers untimed in this mode, while
-# sign-off times them. It is set after the port budgets: set before them, it
-# left 4,671 gated registers out of OpenSTA's mean clk_pix arrival, so the
-# flow counted the budgets from another register than sign-off did and read
-# 1.3 ps less hold at FF and 5.8 ps less setup at SS (runs/handoff.rst).
+# sign-off times them. It is set after the port budgets, because set before
+# them it leaves every gated register out of OpenSTA's mean clk_pix arrival,
+# and the flow then counts the budgets from another register than sign-off.
 set_case_analysis 1 [get_ports scan_en]
