@@ -295,7 +295,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
  );
  
      localparam int FILL = 8;
-@@ -116,6 +122,33 @@
+@@ -116,6 +122,39 @@
      assign read_level = write_ptr_seen - read_ptr;
      assign overrun = read_level[5] | read_level[4];
  
@@ -306,30 +306,36 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
 +    // before its last drop lie ahead of the skip's target. The read side
 +    // steps one entry for each new write it sees, seven in all, without
 +    // reading. A stop of either clock only delays the steps, and every step
-+    // changes one bit.
++    // changes one bit. following is registered, high while the count is
++    // nonzero, because it meets the level compare in the pointer's clock gate.
 +    logic [2:0] follow_count;
++    logic [2:0] follow_next;
 +    logic       following;
 +    logic       write_moved;
 +    logic       follow_step;
 +
-+    assign following = follow_count != 3'd0;
 +    assign write_moved = write_gray_sync != read_gray;
 +    assign follow_step = following & write_moved;
 +
-+    always_ff @(posedge rclk) begin
++    always_comb begin
 +        if (rrst) begin
-+            follow_count <= 3'd0;
++            follow_next = 3'd0;
 +        end else if (overrun) begin
-+            follow_count <= 3'd7;
++            follow_next = 3'd7;
 +        end else begin
-+            follow_count <= follow_count - 3'(follow_step);
++            follow_next = follow_count - 3'(follow_step);
 +        end
++    end
++
++    always_ff @(posedge rclk) begin
++        follow_count <= follow_next;
++        following <= ~rrst & (overrun | (following & ~(follow_step & follow_count == 3'd1)));
 +    end
 +
      // Next read
      always_comb begin
          if (overrun) begin
-@@ -131,7 +164,7 @@
+@@ -131,7 +170,7 @@
  
      clock_gate u_read_ptr_gate (
          .clk     (rclk),
@@ -338,7 +344,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
          .scan_en (scan_en),
          .gclk    (read_clk)
      );
-@@ -158,7 +191,7 @@
+@@ -158,7 +197,7 @@
              reading <= 1'b0;
              read_pending <= 1'b0;
          end else begin
@@ -347,7 +353,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
              read_pending <= reading;
          end
      end
-@@ -175,4 +208,29 @@
+@@ -175,4 +214,29 @@
          end
      end
  

@@ -21,6 +21,7 @@ module slip_cells (
     input  logic        overrun,
     input  logic [5:0]  write_gray_qn,
     input  logic [5:0]  read_gray_qn,
+    input  logic        following_qn,
     input  logic        follow_0_qn,
     input  logic        follow_1_qn,
     input  logic        follow_2_qn,
@@ -28,8 +29,9 @@ module slip_cells (
     output logic        slip_event,
     output logic        slip_toggle_d,
     output logic        slip_toggle,
-    output logic        read_gate_enable_new,
-    output logic        reading_d_new,
+    output logic        gate_reading,
+    output logic        reading_allowed,
+    output logic        following_d,
     output logic        follow_0_d,
     output logic        follow_1_d,
     output logic        follow_2_d,
@@ -74,7 +76,9 @@ module slip_cells (
     // overrun is the level compare that release 1.2's pointer logic and clock
     // gate take. The read pointer's clock gate also opens for a follow step,
     // when that logic takes read_ptr + 1, and reading_next is held low while
-    // following.
+    // following. Both join release 1.2's gates at their early inputs, the
+    // gate's reading and reading_next's read-side reset, so the level compare
+    // passes no new gate.
     logic read_reset_n;
     logic [2:0] follow_count;
     logic following;
@@ -84,15 +88,16 @@ module slip_cells (
 
     assign read_reset_n = ~rst_pix & rx_rst_in_pix_qn;
     assign follow_count = ~{follow_2_qn, follow_1_qn, follow_0_qn};
-    assign following = follow_count != 3'd0;
+    assign following = ~following_qn;
     assign write_moved = write_gray_qn != read_gray_qn;
     assign follow_step = following & write_moved;
-    assign read_gate_enable_new = read_gate_enable | follow_step;
-    assign reading_d_new = reading_d & ~following;
+    assign gate_reading = ~reading_qn | follow_step;
+    assign reading_allowed = read_reset_n & ~following;
     assign follow_next = overrun ? 3'd7 : follow_count - {2'd0, follow_step};
     assign follow_0_d = read_reset_n & follow_next[0];
     assign follow_1_d = read_reset_n & follow_next[1];
     assign follow_2_d = read_reset_n & follow_next[2];
+    assign following_d = read_reset_n & (overrun | (following & ~(follow_step & follow_count == 3'd1)));
 
     // Slip event
     // read_gate_enable is reading | skip | read_reset and reading_d is

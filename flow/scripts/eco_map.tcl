@@ -15,8 +15,9 @@ foreach lib $logic_libs {
 read_slang eco/slip_cells.v
 synth -top slip_cells -flatten -noabc
 
-# Area mapping: the new paths are short, and every cell counts against the
-# ECO's budget of added cells. The cells kept out are those of synthesis.
+# Area mapping by &nf, which gave the fewest cells: the new paths are short,
+# and every cell counts against the ECO's budget of added cells. The cells
+# kept out are those of synthesis.
 set abc_args {}
 foreach lib $logic_libs {
     lappend abc_args -liberty $lib
@@ -24,7 +25,7 @@ foreach lib $logic_libs {
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*} {
     lappend abc_args -dont_use $pattern
 }
-abc -script "+strash;dch;map -a;topo" {*}$abc_args
+abc -script "+strash;&get -n;&dch;&nf -a;&put;topo" {*}$abc_args
 opt_clean -purge
 check -assert -mapped
 tee -o $build/slip_cells_stat.txt stat

@@ -59,8 +59,8 @@ proc db_name {name} {
 # port of slip_cells that drives its D pin, and the port that its QN feeds.
 # The names are those of the patched RTL's synthesis.
 set registers {
+    {u_eb.following_reg          clk_pix u_eb.reading_reg     following_d   following_qn}
     {eb_slip_reg                 clk_pix u_eb.reading_reg     slip_event    slip_qn_pix}
-    {slip_toggle_reg             clk_pix u_eb.reading_reg     slip_toggle_d slip_toggle_qn}
     {u_eb.armed_reg              clk_pix u_eb.reading_reg     armed_d       armed_qn}
     {u_ahb.u_slip_sync.meta_reg  hclk    u_ahb.read_id_reg    slip_toggle   slip_meta_qn}
     {u_ahb.slip_sync_reg         hclk    u_ahb.read_id_reg    slip_sync_d   slip_sync_qn}
@@ -71,6 +71,7 @@ set registers {
     {u_eb.follow_count[0]_reg    clk_pix u_eb.reading_reg     follow_0_d    follow_0_qn}
     {u_eb.follow_count[1]_reg    clk_pix u_eb.reading_reg     follow_1_d    follow_1_qn}
     {u_eb.follow_count[2]_reg    clk_pix u_eb.reading_reg     follow_2_d    follow_2_qn}
+    {slip_toggle_reg             clk_pix u_eb.reading_reg     slip_toggle_d slip_toggle_qn}
     {u_ahb.ack_armed_reg         hclk    u_ahb.read_id_reg    ack_armed_d   ack_armed_qn}
     {hresetn_q2_reg              hclk    hresetn_q_reg        hresetn_q2_d  hresetn_q2_qn}
 }
@@ -323,8 +324,8 @@ if {$step eq "edit"} {
         dict set port_net $port [new_net "${prefix}_$net_name"]
     }
     foreach {port net_name} {
-        read_gate_enable_new gate_enable reading_d_new reading_d
-        follow_0_d follow_0_d follow_1_d follow_1_d follow_2_d follow_2_d
+        gate_reading gate_reading reading_allowed reading_allowed
+        following_d following_d follow_0_d follow_0_d follow_1_d follow_1_d follow_2_d follow_2_d
         hresetn_q2_d hresetn_q2_d ack_armed_d ack_armed_d ack_n ack_n
     } {
         dict set port_net $port [new_net "${prefix}_$net_name"]
@@ -334,17 +335,69 @@ if {$step eq "edit"} {
         [[find_inst $name] findITerm D] connect [dict get $port_net $d_port]
     }
 
-    # Pins that a new output takes over
+    # Pins that a new output takes over: the reading input of the gate that
+    # drives the read pointer's clock-gate enable, and the read-side reset
+    # input of the gate that drives reading's D pin
+    proc driver_input {sink_inst sink_pin test} {
+        set driver [driver_of [pin_net $sink_inst $sink_pin]]
+        if {$driver eq "NULL"} {
+            error "$sink_inst/$sink_pin has no driver"
+        }
+        set found {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [{*}$test [$iterm getNet]]} {
+                lappend found $iterm
+            }
+        }
+        if {[llength $found] != 1} {
+            error "[[$driver getInst] getName] has [llength $found] inputs that pass the test, expected one"
+        }
+        return [lindex $found 0]
+    }
+    # reading: reading_reg's QN through buffers and an odd number of inverters
+    proc is_reading {net {inverted 0} {depth 0}} {
+        if {$net eq [pin_net u_eb.reading_reg QN]} {
+            return $inverted
+        }
+        set driver [driver_of $net]
+        if {$depth > 6 || $driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {[regexp {^(BUF|HB)} $master]} {
+            return [is_reading $input $inverted [expr {$depth + 1}]]
+        }
+        if {[string match INV* $master]} {
+            return [is_reading $input [expr {1 - $inverted}] [expr {$depth + 1}]]
+        }
+        return 0
+    }
+    # A net whose cone reaches rst_pix within six cells
+    proc from_reset {net {depth 0}} {
+        if {$net eq [pin_net u_rst_pix_sync.stage2_reg QN]} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$depth >= 6 || $driver eq "NULL" || [regexp {DFF|SDF} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_reset [$iterm getNet] [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+        return 0
+    }
     set replaced {}
-    foreach {inst_name pin new_port} {
-        u_eb.u_read_ptr_gate.u_icg ENA read_gate_enable_new
-        u_eb.reading_reg D reading_d_new
-    } {
-        set iterm [[find_inst $inst_name] findITerm $pin]
+    foreach {iterm new_port} [list \
+            [driver_input u_eb.u_read_ptr_gate.u_icg ENA is_reading] gate_reading \
+            [driver_input u_eb.reading_reg D from_reset] reading_allowed] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         lappend replaced [$iterm getNet]
         $iterm disconnect
         $iterm connect [dict get $port_net $new_port]
-        note "pin $inst_name/$pin: to [[dict get $port_net $new_port] getName]"
+        note "pin $name: from [[lindex $replaced end] getName] to [[dict get $port_net $new_port] getName]"
     }
 
     # A net that a new output takes over: every load moves but scan inputs,
@@ -528,9 +581,11 @@ if {$step eq "edit"} {
 
     # Leaf of each new register and its place in a chain
     # Each register goes to the nearest free-running leaf of its clock whose
-    # chain is among the shortest of the domain, and a clk_pix chain takes at
-    # most one new register. It joins at the end of the leaf's run, or one
-    # place before it where a synchronizer's first stage would end a chain.
+    # chain is among the shortest of the domain, so the chains of a domain
+    # still differ by one flop at most. The list puts first the registers
+    # whose paths meet the level compare, which take the leaves nearest the
+    # buffer. A register joins at the end of the leaf's run, or one place
+    # before it where a synchronizer's first stage would end a chain.
     proc chain_length {k} {
         return [llength [dict get $::chains $k order]]
     }
@@ -556,9 +611,6 @@ if {$step eq "edit"} {
                 }
             }
             if {$k eq "" || [chain_length $k] != $shortest} {
-                continue
-            }
-            if {$clock eq "clk_pix" && [dict get $chains $k added] > 0} {
                 continue
             }
             set driver [[driver_of $leaf] getInst]
