@@ -152,7 +152,7 @@ check-loads-selftest: $(BUILD)/3_1_place_gp.odb
 # generation. Sign-off's function checks run on the sources, then the flow
 # through global placement with its checks, then the early sign-off on the
 # globally placed database, and the own four-state and latency checks.
-ci: ci-model ci-function ci-eco-function ci-flow ci-early check-loads-selftest latency xcheck eco-latency
+ci: ci-model ci-function ci-eco-function ci-flow ci-early check-loads-selftest latency xcheck eco-latency eco-gray-mix
 
 ci-model:
 	python3 model/hdrr_model.py --selftest

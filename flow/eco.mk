@@ -143,7 +143,7 @@ ECO_KEEP := $(foreach file,$(ECO_STAGE_FILES),-o $(ECO_BUILD)/$(file))
 ECO_MAKE := $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) $(ECO_KEEP)
 
 eco-own-checks: eco-xcheck-final eco-latency eco-scan-shift eco-check-chains eco-timing-report \
-	eco-hold-buffers eco-clock-gating eco-handoff-compare
+	eco-hold-buffers eco-clock-gating eco-handoff-compare eco-gray-mix
 
 eco-xcheck-final: eco
 	BUILD_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/final.v STITCHED=1 CHECK_DIR=$(ECO_BUILD)/final scripts/xcheck.sh
@@ -186,3 +186,9 @@ $(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.gds flow/scripts/eco_picture.py
 	$(call eco_stage,eco_picture,$(KLAYOUT) -zz -rd gds_file=$(ECO_BUILD)/final.gds -rd def_file=$(ECO_BUILD)/final.def \
 		-rd insts_file=$(ECO_BUILD)/eco_new_insts.txt -rd nets_file=$(ECO_BUILD)/eco_changed_nets.txt \
 		-rd png_file=$@ -rd platform_dir=$(PLATFORM_DIR) -r flow/scripts/eco_picture.py)
+
+# Mixed captures of the read pointer, forced at the overrun's move in the
+# testbench's gray_mix test, which two-state simulation never shows alone
+.PHONY: eco-gray-mix
+eco-gray-mix: eco-src
+	ECO_SRC=$(ECO_SRC) CHECK_DIR=$(ECO_BUILD)/gray_mix tests/eco_gray_mix/gray_mix.sh
