@@ -295,7 +295,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
  );
  
      localparam int FILL = 8;
-@@ -116,6 +122,39 @@
+@@ -116,6 +122,46 @@
      assign read_level = write_ptr_seen - read_ptr;
      assign overrun = read_level[5] | read_level[4];
  
@@ -306,36 +306,43 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
 +    // before its last drop lie ahead of the skip's target. The read side
 +    // steps one entry for each new write it sees, seven in all, without
 +    // reading. A stop of either clock only delays the steps, and every step
-+    // changes one bit. following is registered, high while the count is
-+    // nonzero, because it meets the level compare in the pointer's clock gate.
++    // changes one bit. An overrun during the follow moves the pointer again
++    // and restarts the count a cycle later.
++    //
++    // The count's flops share the scan chains' leaves far from the buffer, so
++    // they take no input from the level compare: the count waits at 7
++    // outside a follow, and each step is registered before the count takes
++    // it.
 +    logic [2:0] follow_count;
-+    logic [2:0] follow_next;
++    logic [2:0] follow_remaining;
 +    logic       following;
++    logic       restart;
 +    logic       write_moved;
 +    logic       follow_step;
++    logic       follow_stepped;
 +
 +    assign write_moved = write_gray_sync != read_gray;
 +    assign follow_step = following & write_moved;
++    assign follow_remaining = follow_count - 3'(follow_stepped);
 +
-+    always_comb begin
-+        if (rrst) begin
-+            follow_next = 3'd0;
-+        end else if (overrun) begin
-+            follow_next = 3'd7;
-+        end else begin
-+            follow_next = follow_count - 3'(follow_step);
-+        end
++    always_ff @(posedge rclk) begin
++        restart <= overrun & following;
++        follow_stepped <= follow_step;
++        following <= ~rrst & (overrun | (following & ~(follow_step & ~restart & follow_remaining == 3'd1)));
 +    end
 +
 +    always_ff @(posedge rclk) begin
-+        follow_count <= follow_next;
-+        following <= ~rrst & (overrun | (following & ~(follow_step & follow_count == 3'd1)));
++        if (~following | restart) begin
++            follow_count <= 3'd7;
++        end else begin
++            follow_count <= follow_remaining;
++        end
 +    end
 +
      // Next read
      always_comb begin
          if (overrun) begin
-@@ -131,7 +170,7 @@
+@@ -131,7 +177,7 @@
  
      clock_gate u_read_ptr_gate (
          .clk     (rclk),
@@ -344,7 +351,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
          .scan_en (scan_en),
          .gclk    (read_clk)
      );
-@@ -158,7 +197,7 @@
+@@ -158,7 +204,7 @@
              reading <= 1'b0;
              read_pending <= 1'b0;
          end else begin
@@ -353,7 +360,7 @@ diff -ruN a/rtl/hdrr_eb.sv b/rtl/hdrr_eb.sv
              read_pending <= reading;
          end
      end
-@@ -175,4 +214,29 @@
+@@ -175,4 +221,29 @@
          end
      end
  

@@ -22,6 +22,8 @@ module slip_cells (
     input  logic [5:0]  write_gray_qn,
     input  logic [5:0]  read_gray_qn,
     input  logic        following_qn,
+    input  logic        restart_qn,
+    input  logic        stepped_qn,
     input  logic        follow_0_qn,
     input  logic        follow_1_qn,
     input  logic        follow_2_qn,
@@ -32,6 +34,8 @@ module slip_cells (
     output logic        gate_reading,
     output logic        reading_allowed,
     output logic        following_d,
+    output logic        restart_d,
+    output logic        stepped_d,
     output logic        follow_0_d,
     output logic        follow_1_d,
     output logic        follow_2_d,
@@ -74,30 +78,38 @@ module slip_cells (
 
     // Follow after an overrun
     // overrun is the level compare that release 1.2's pointer logic and clock
-    // gate take. The read pointer's clock gate also opens for a follow step,
-    // when that logic takes read_ptr + 1, and reading_next is held low while
-    // following. Both join release 1.2's gates at their early inputs, the
-    // gate's reading and reading_next's read-side reset, so the level compare
-    // passes no new gate.
+    // gate take, and only following and restart take it. The read pointer's
+    // clock gate also opens for a follow step, when that logic takes
+    // read_ptr + 1, and reading_next is held low while following. Both join
+    // release 1.2's gates at their early inputs, the gate's reading and
+    // reading_next's read-side reset, so the level compare passes no new gate.
     logic read_reset_n;
     logic [2:0] follow_count;
     logic following;
+    logic restart;
     logic write_moved;
     logic follow_step;
+    logic stepped;
+    logic [2:0] follow_remaining;
     logic [2:0] follow_next;
 
     assign read_reset_n = ~rst_pix & rx_rst_in_pix_qn;
     assign follow_count = ~{follow_2_qn, follow_1_qn, follow_0_qn};
     assign following = ~following_qn;
+    assign restart = ~restart_qn;
+    assign stepped = ~stepped_qn;
+    assign follow_remaining = follow_count - {2'd0, stepped};
     assign write_moved = write_gray_qn != read_gray_qn;
     assign follow_step = following & write_moved;
     assign gate_reading = ~reading_qn | follow_step;
     assign reading_allowed = read_reset_n & ~following;
-    assign follow_next = overrun ? 3'd7 : follow_count - {2'd0, follow_step};
-    assign follow_0_d = read_reset_n & follow_next[0];
-    assign follow_1_d = read_reset_n & follow_next[1];
-    assign follow_2_d = read_reset_n & follow_next[2];
-    assign following_d = read_reset_n & (overrun | (following & ~(follow_step & follow_count == 3'd1)));
+    assign restart_d = overrun & following;
+    assign stepped_d = follow_step;
+    assign following_d = read_reset_n & (overrun | (following & ~(follow_step & ~restart & follow_remaining == 3'd1)));
+    assign follow_next = (~following | restart) ? 3'd7 : follow_remaining;
+    assign follow_0_d = follow_next[0];
+    assign follow_1_d = follow_next[1];
+    assign follow_2_d = follow_next[2];
 
     // Slip event
     // read_gate_enable is reading | skip | read_reset and reading_d is

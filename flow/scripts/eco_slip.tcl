@@ -60,23 +60,30 @@ proc db_name {name} {
 # The names are those of the patched RTL's synthesis.
 set registers {
     {u_eb.following_reg          clk_pix u_eb.reading_reg     following_d   following_qn}
+    {u_eb.restart_reg            clk_pix u_eb.reading_reg     restart_d     restart_qn}
+    {u_eb.follow_stepped_reg     clk_pix u_eb.reading_reg     stepped_d     stepped_qn}
+    {u_eb.follow_count[0]_reg    clk_pix u_eb.reading_reg     follow_0_d    follow_0_qn}
+    {u_eb.follow_count[1]_reg    clk_pix u_eb.reading_reg     follow_1_d    follow_1_qn}
+    {u_eb.follow_count[2]_reg    clk_pix u_eb.reading_reg     follow_2_d    follow_2_qn}
     {eb_slip_reg                 clk_pix u_eb.reading_reg     slip_event    slip_qn_pix}
     {u_eb.armed_reg              clk_pix u_eb.reading_reg     armed_d       armed_qn}
+    {slip_toggle_reg             clk_pix u_eb.reading_reg     slip_toggle_d slip_toggle_qn}
     {u_ahb.u_slip_sync.meta_reg  hclk    u_ahb.read_id_reg    slip_toggle   slip_meta_qn}
     {u_ahb.slip_sync_reg         hclk    u_ahb.read_id_reg    slip_sync_d   slip_sync_qn}
     {u_ahb.slip_seen_reg         hclk    u_ahb.read_id_reg    slip_seen_d   slip_seen_qn}
     {u_ahb.slip_reg              hclk    u_ahb.read_id_reg    slip_d        slip_qn}
     {u_ahb.read_slip_reg         hclk    u_ahb.read_id_reg    read_slip_d   read_slip_qn}
     {u_ahb.write_slip_reg        hclk    u_ahb.read_id_reg    write_slip_d  write_slip_qn}
-    {u_eb.follow_count[0]_reg    clk_pix u_eb.reading_reg     follow_0_d    follow_0_qn}
-    {u_eb.follow_count[1]_reg    clk_pix u_eb.reading_reg     follow_1_d    follow_1_qn}
-    {u_eb.follow_count[2]_reg    clk_pix u_eb.reading_reg     follow_2_d    follow_2_qn}
-    {slip_toggle_reg             clk_pix u_eb.reading_reg     slip_toggle_d slip_toggle_qn}
     {u_ahb.ack_armed_reg         hclk    u_ahb.read_id_reg    ack_armed_d   ack_armed_qn}
     {hresetn_q2_reg              hclk    hresetn_q_reg        hresetn_q2_d  hresetn_q2_qn}
 }
 set registers [lmap register $registers {lreplace $register 0 0 [db_name [lindex $register 0]]}]
 set register_master SDFHx1_ASAP7_75t_L
+
+# A register whose leaf stands farther than this from the buffer drives and
+# is driven over long wires, so it takes the strongest scan flop.
+set far_distance 50
+set far_master SDFHx4_ASAP7_75t_L
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -325,7 +332,7 @@ if {$step eq "edit"} {
     }
     foreach {port net_name} {
         gate_reading gate_reading reading_allowed reading_allowed
-        following_d following_d follow_0_d follow_0_d follow_1_d follow_1_d follow_2_d follow_2_d
+        following_d following_d restart_d restart_d stepped_d stepped_d follow_0_d follow_0_d follow_1_d follow_1_d follow_2_d follow_2_d
         hresetn_q2_d hresetn_q2_d ack_armed_d ack_armed_d ack_n ack_n
     } {
         dict set port_net $port [new_net "${prefix}_$net_name"]
@@ -586,6 +593,7 @@ if {$step eq "edit"} {
     # whose paths meet the level compare, which take the leaves nearest the
     # buffer. A register joins at the end of the leaf's run, or one place
     # before it where a synchronizer's first stage would end a chain.
+    set far_registers {}
     proc chain_length {k} {
         return [llength [dict get $::chains $k order]]
     }
@@ -622,6 +630,10 @@ if {$step eq "edit"} {
         }
         lassign [lindex [lsort -real -index 0 $choice] 0] d leaf k
         [$inst findITerm CLK] connect $leaf
+        if {$d > $far_distance * $dbu} {
+            $inst swapMaster [[ord::get_db] findMaster $far_master]
+            lappend far_registers $inst
+        }
 
         set order [dict get $chains $k order]
         set run {}
@@ -682,8 +694,10 @@ if {$step eq "edit"} {
     # Places
     # Each logic cell starts at the median of the pins it connects, so that
     # the one long net to the hclk side does not pull the clk_pix cells over,
-    # in three passes so that chains of new cells settle. The legalizer then
-    # moves only new cells into free sites.
+    # in three passes so that chains of new cells settle. Registers on far
+    # leaves do not count, so the logic stays beside the buffer and each long
+    # wire is one net from a far register's QN or to its D pin. The legalizer
+    # then moves only new cells into free sites.
     set logic_insts [lrange $new_insts [llength $registers] end]
     for {set pass 0} {$pass < 3} {incr pass} {
         foreach inst $logic_insts {
@@ -695,7 +709,7 @@ if {$step eq "edit"} {
                     continue
                 }
                 foreach other [$net getITerms] {
-                    if {[$other getInst] ne $inst} {
+                    if {[$other getInst] ne $inst && [$other getInst] ni $far_registers} {
                         lassign [center [$other getInst]] x y
                         lappend xs $x
                         lappend ys $y
@@ -710,6 +724,53 @@ if {$step eq "edit"} {
             }
         }
     }
+    # Drive
+    # A logic cell whose output net spans more than 40 um, to a register on a
+    # far leaf, takes the strongest drive of its function up to x4, since the
+    # mapping chose the smallest.
+    set long_span [expr {40 * $dbu}]
+    foreach inst $logic_insts {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)x([0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    lassign [center [$other getInst]] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $long_span} {
+            continue
+        }
+        set strongest ""
+        set strongest_drive $drive
+        foreach lib [[ord::get_db] getLibs] {
+            foreach candidate [$lib getMasters] {
+                if {[regexp "^${function}x(\[0-9\]+)_ASAP7_75t_${flavour}\$" [$candidate getName] -> candidate_drive]
+                        && $candidate_drive > $strongest_drive && $candidate_drive <= 4} {
+                    set strongest $candidate
+                    set strongest_drive $candidate_drive
+                }
+            }
+        }
+        if {$strongest ne ""} {
+            $inst swapMaster $strongest
+            note [format "drive %s: %s to %s, output spans %.1f um" [$inst getName] $master \
+                      [$strongest getName] [expr {$span / double($dbu)}]]
+        }
+    }
+
     foreach inst $new_insts {
         lassign [center $inst] x y
         clear_fill $x $y
