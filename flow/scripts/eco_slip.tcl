@@ -186,8 +186,8 @@ proc port_buffer_input {port} {
 # again after the detailed route.
 set fill_removed 0
 proc clear_fill {x y} {
-    set half_width [expr {3 * $::dbu}]
-    set half_height [expr {round(0.6 * $::dbu)}]
+    set half_width [expr {8 * $::dbu}]
+    set half_height [expr {round(1.2 * $::dbu)}]
     foreach inst [$::block getInsts] {
         if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
             continue
@@ -783,7 +783,9 @@ if {$step eq "edit"} {
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement
+    # A median can fall inside the buffer's macro, so the legalizer may look
+    # further than its default for a free site.
+    detailed_placement -max_displacement {2000 400}
     foreach {name placement} $status {
         [$block findInst $name] setPlacementStatus $placement
     }
