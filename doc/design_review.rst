@@ -18,7 +18,12 @@ a functional ECO) against the requirements, the specification, the RTL, the
 testbench, the flow, the chain check and the run records, before the RTL
 changed. R34 to R39 come from a review of the specification's change by a
 reviewer who had no part in it and read only the requirements, the
-specification and the change. R40 comes from the ECO's route trials.
+specification and the change. R40 comes from the ECO's route trials. R41 to
+R45 come from a reading of the release 1.3 candidate against the
+specification, the interface and the integration notes, each with an input
+that is legal under them. R46 to R49 come from a review of the mends of R41
+to R45 by a reviewer who had no part in them and read only the
+requirements, the specification and the change, with simulations of its own.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +435,106 @@ specification and the change. R40 comes from the ECO's route trials.
        are the edited database's. nets_rerouted records the count.
      - sign-off routing, drc, slack and frozen on hdrr-eco in the release
        run (runs/release-1.3.rst).
+   * - R41
+     - clk_pix stops for 19 to 21 periods while the level is 9, so the
+       write side reaches 32 entries about when clk_pix restarts. The write
+       side writes entry 47 and drops the next word. The read side reads
+       entries 16 and 17 on its stale copy of the write pointer, the write
+       side writes the two words after the dropped one into 48 and 49, and
+       the read side then sees the overrun with the write pointer at 47 and
+       fills again from there: the resumed video lacks the dropped word.
+     - serious
+     - After the move to the synchronized write pointer the read side steps
+       one entry for each of the next seven writes it sees, without reading,
+       and fills again from there (specification, Receive and elastic
+       buffer). The slip event is masked while it follows.
+     - the patched testbench's overrun runs, with clk_pix stopped at
+       phases across the full-buffer edge (runs/release-1.3.rst)
+   * - R42
+     - The overrun's move changes up to six bits of the Gray read pointer
+       at once. A clk_rx edge inside their skew can take a mix of old and
+       new bits: with the write pointer at 36 and a move from 7 to 34, 16 of
+       the 30 mixed values read as 32 entries or more, and the word that
+       arrives then is dropped while the read side refills.
+     - serious
+     - The follow of R41 covers the mixed capture: the write side can drop
+       for at most three clk_rx edges after the move, so at most six
+       entries ahead of the move's target were written before its last
+       drop, and the follow passes seven. The specification and the SDC
+       reason of the read pointer's bound say so.
+     - the patched testbench forces mixed old and new bits onto the read
+       pointer synchronizer's first stage in the cycles of the move
+   * - R43
+     - A COMMIT is acknowledged, and hresetn is low at one hclk edge before
+       the clk_pix side has run its hresetn copy, or while clk_pix is
+       stopped, or at power-up before clk_pix runs. The synchronized
+       acknowledge of the dropped handshake or its power-up value holds
+       ``busy``, so the first variable write waits one cycle, for as long as
+       clk_pix is stopped, or until clk_pix starts, and STATUS.BUSY reads 1.
+     - serious
+     - hclk counts the acknowledge only after it has seen it low while its
+       request is high (``ack_armed``, cleared by hresetn and the clk_pix
+       reset's copy). BUSY is the request or that owned acknowledge.
+     - the patched testbench's hresetn runs after an accept, with clk_pix
+       running, stopped and not yet started, and a COMMIT after hresetn
+       while the old acknowledge is high
+   * - R44
+     - A slip in the last three hclk cycles of hresetn, read by the first
+       transfer after it at the earliest cycle: SLIP was held at 0 at the
+       last edge of hresetn and the one after it, and the slip still in
+       u_slip_sync set it at the start of that transfer's data phase, so
+       HRDATA[0] read 1.
+     - minor
+     - SLIP is held at 0 for two cycles after hresetn (``hresetn_q2``), so
+       a late slip sets it from the third cycle.
+     - the patched testbench's read of SLIP_STATUS in the first cycle after
+       hresetn with a slip in its last three cycles
+   * - R45
+     - Power-up with clk_pix not yet running: the event register ``slip``,
+       which has no reset, powers up at 1 about half the time, and the first
+       clk_pix edge flips ``slip_toggle`` after hclk has taken the toggle's
+       value as its reference, so SLIP sets without a slip.
+     - minor
+     - The toggle takes the event only while rst_pix is low. rst_pix
+       asserts asynchronously with rst_pix_n, which is low at power-up, so
+       the event register holds 0 before the toggle can take it.
+     - the patched testbench's power-up run with the event register at 1
+   * - R46
+     - A first form of R41's mend followed the write pointer for seven
+       clk_pix cycles. clk_rx stops within one clk_pix cycle after the move
+       for 6 to 20 cycles: the follow ends on a write pointer that has not
+       moved, and when clk_rx runs again the write side, which has not yet
+       seen the move, writes one word, drops the next and writes on. The
+       lanes delivered input words 93 and 95 (12 of 40 random cases).
+     - minor
+     - The follow counts writes seen, not cycles, so it waits while clk_rx
+       is stopped.
+     - the patched testbench's clk_rx stop right after an overrun
+   * - R47
+     - With the same first form, clk_pix stops for about nine cycles during
+       the follow. On restart the read pointer moved nine entries at once,
+       the write side took a mix of old and new bits that read as a full
+       buffer, and a word was dropped (input words 106, 107, 109).
+     - minor
+     - Each follow step moves the read pointer by one entry, so every step
+       is a one-bit Gray change, and the read side catches up one entry a
+       cycle after a clk_pix stop.
+     - the patched testbench's clk_pix stop during the follow
+   * - R48
+     - The accept's cycle was given as the tenth or eleventh clk_pix edge
+       after the hclk edge that ends the COMMIT write. With the request's
+       crossing delay near its bound of one clk_pix period and the second
+       edge resolving old, the accept begins at the twelfth.
+     - minor
+     - The specification names the twelfth for a delay near the bound.
+     - the specification's Variables and commit
+   * - R49
+     - The integration notes' release 1.3 figures (nine new flops, chain
+       lengths, 9,126 scan flops, run 30's timing) and the claim that video
+       resumes at most eight words later predated the mends. Where the last
+       VSYNC words of a frame fall in the entries that the follow passes,
+       video resumes with the next frame.
+     - minor
+     - The notes give the figures of the run that laid out the mends and
+       state the next-frame case.
+     - runs/release-1.3.rst

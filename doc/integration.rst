@@ -98,8 +98,10 @@ hclk                       2,500 ps    AHB clock, asynchronous             75, 8
 
 clk_rx must run at the frequency of clk_pix. The elastic buffer absorbs
 only the phase between them, as the specification explains in Receive and
-elastic buffer. If clk_rx stops, the read side runs dry, delivers blank words
-and resumes at the next VSYNC once clk_rx runs again. The block's crossings between clk_pix, clk_rx
+elastic buffer. If clk_rx stops long enough for the read side to run dry,
+the lanes carry blank words and resume at the next VSYNC once clk_rx runs
+again. A shorter stop of either clock moves the latency instead, as the
+specification gives in the same section. The block's crossings between clk_pix, clk_rx
 and hclk are bounded inside it at one clk_pix period (specification, Timing
 exceptions). A parent that times the block flat must therefore not declare
 these clocks asynchronous with set_clock_groups or a false path between
@@ -137,8 +139,8 @@ pin resets         rst_pix_n, rst_rx_n                 no clock                 
 In shift mode every input but clk_pix, and the lane, AHB and scan outputs,
 have 0 to 2,000 ps against the mean clk_pix arrival over every register,
 those behind clock gates included. The shift SDC holds scan_en at 1, and
-OpenSTA then passes no edge through the clock gates and leaves the 4,671
-gated registers untimed, which sign-off times. A parent that times shift
+OpenSTA then passes no edge through the clock gates and leaves the gated
+registers untimed, which sign-off times. A parent that times shift
 mode in OpenSTA should therefore read the SDC, then release scan_en
 (``unset_case_analysis [get_ports scan_en]``) and drop its own paths
 (``set_false_path -from [get_ports scan_en]``), as the flow's sessions and
@@ -175,30 +177,33 @@ response while the clk_pix domain is in reset.
      - The buffer's write side stops, the read side is reset through a
        copy, and the lanes go blank until the next VSYNC after the buffer
        refills.
-     - The lanes resume at the first VSYNC that arrives once the write
-       side is out of reset and the buffer has refilled. The bench releases
-       rst_rx_n just before a VSYNC and requires video to resume within
-       five words of it. AHB is not affected, and a STATUS read and a
+     - Words sampled from the third rising edge of clk_rx after rst_rx_n
+       rises, or the fourth by the synchronizer's phase, are written again,
+       and the first of them with VSYNC set is the first word delivered. AHB is not affected, and a STATUS read and a
        variable write right after the release complete with no wait state
        (bench run ``rx_reset``).
    * - rst_pix_n
-     - 8 cycles of both clk_rx and clk_pix
+     - 8 cycles of both clk_rx and clk_pix, and low at power-up
      - Pipeline, active set, engine and the clk_pix side of the handshake
        reset. COMMIT gets ERROR and a raised request is withdrawn. The lanes
        then carry timing with RGB 0 until a committed set is swapped in.
-     - Variable writes are taken throughout. A COMMIT in the first hclk
+     - Words sampled from the fifth or sixth rising edge of clk_rx after
+       rst_pix_n rises are written again, and the first of them with VSYNC
+       set is the first word delivered. Variable writes are taken
+       throughout. A COMMIT in the first hclk
        cycle after the release gets either a two-cycle ERROR with no wait,
        while hclk still sees the copy of the reset, or OKAY and a
        handshake (bench run ``pix_reset``). STATUS.PIX_RESET shows when
        the copy has ended.
    * - hresetn
      - low at one rising edge of hclk at least, since the hclk registers
-       and the copy's first register act on that edge
+       and the copy's first register act on that edge, and at three rising
+       edges of hclk after power-up
      - The shadow registers return to their defaults and a handshake in
        progress is dropped. The committed set, the active set and the
        tables are kept, so video goes on.
      - A transfer in the first hclk cycle after the release is answered
-       with no wait state. A write there is taken and reads back, and an
+       with no wait state, whatever the clk_pix side is doing. A write there is taken and reads back, and an
        ID read returns its value (bench run ``ahb_reset``).
 
 Scan
@@ -260,7 +265,8 @@ address is presented to the elastic buffer, where 36 are allowed
 (specification, Pixel path). The buffer adds its start-up fill ahead of
 that. A word is in the buffer's output register 11 to 12 clk_pix periods
 after the clk_rx edge that writes it, depending on the phase between the
-two clocks. The sum stays fixed while both clocks run.
+two clocks. The sum stays fixed while both clocks run without a stop, and
+the specification (Receive and elastic buffer) gives what a stop does.
 
 Estimates
 =========
@@ -383,21 +389,27 @@ For integration:
 
 * SLIP_STATUS at 0x014 is new, read-write-one-to-clear, with SLIP in bit 0
   (interface, Registers and Requests that meet). hresetn clears it; a
-  reset of clk_pix or clk_rx alone neither sets nor clears it. Every other
-  register and every port behave as in release 1.2.
+  reset of clk_pix or clk_rx alone neither sets nor clears it.
+* After an overrun the read side follows the write side for seven entries
+  before it fills again, so video resumes later than in release 1.2, and
+  without a gap (specification, Receive and elastic buffer). Where the last
+  VSYNC words of a frame fall among those entries, video resumes with the
+  next frame.
+* After hresetn, and while the clk_pix domain is in reset, no transfer
+  waits on an acknowledge left from a dropped handshake, and BUSY reads 0
+  (specification, Variables and commit). Every other register and every
+  port behave as in release 1.2.
 * The slip toggle crosses from clk_pix to hclk through a two-stage
   synchronizer and is bounded at 841.75 ps like the other crossings, so the
   block SDC holds 1,138 bounded crossing paths against 1,137. Its slack in
-  run 30 is +567.9 ps at SS and +713.3 ps at FF.
+  run 30 was +567.9 ps at SS and +713.3 ps at FF.
 * LEF and pin order are release 1.2's; ``make eco-handoff-compare`` holds
   the ECO's hand-off to release 1.2's by cmp.
-* The scan chains grow by the nine new flops: chains 0 to 2 have 1,321
-  stages and chains 3 to 5 1,320 on clk_pix, chain 6 59 on clk_rx and chain
-  7 1,144 on hclk, 9,126 scan flops in all. The ECO's chain list is
+* The scan chains grow by the seventeen new flops: chains 0 to 2 have 1,322
+  stages and chains 3 to 5 1,321 on clk_pix, chain 6 59 on clk_rx and
+  chain 7 1,146 on hclk, 9,134 scan flops in all. The ECO's chain list is
   build/hdrr_eco/scan_chains_cts.txt.
-* Run 30's sign-off figures: func setup +8.1 ps at SS, hold +3.5 ps at FF
-  in func and shift, clk_pix skew 64.7 ps and insertion 337.9 ps at SS,
-  cell area 8,523.0 um2, power 48.5 mW on the workload, static IR drop
-  1.26%. Liberty, SPEF and SDC views are in build/hdrr_eco/handoff.
+* The ECO of the mends (run 35) has not been signed off, so no 1.3
+  figures are given here; run 30's, before the mends, are in
+  runs/release-1.3.rst.
 * Until the release run is made, release 1.2 stays the signed-off hand-off.
-

@@ -49,7 +49,7 @@ Video lanes
 ===========
 
 Every rising edge of clk_rx takes one word from the input lane, blanking
-included. Every rising edge of clk_pix puts one word on the transmit lanes,
+included. DE is never set in a word with VSYNC set. Every rising edge of clk_pix puts one word on the transmit lanes,
 in the same order, with DE, HSYNC and VSYNC carried unchanged. A transmit
 lane's data and DE switch within 35 ps of the rising edge of its clock at
 the pins. The transmit data are 0 whenever DE is 0, and while no variable set
@@ -58,7 +58,8 @@ has been swapped in since the last clk_pix reset.
 Words reach the transmit lanes 30 clk_pix cycles after they are read from
 the elastic buffer. The buffer adds its start-up fill of 8 entries plus the
 synchronizer delay ahead of that, and the sum stays fixed while both clocks
-run. After a reset of either video domain the lanes carry blank words
+run without a stop. The specification (Receive and elastic buffer) gives
+what a stop does. After a reset of either video domain the lanes carry blank words
 (DE, HSYNC, VSYNC and data 0) until the first word with VSYNC set arrives
 after the fill.
 
@@ -102,11 +103,14 @@ LATE       a frame started while a regeneration was still running; cleared
            when the clk_pix side accepts a commit
 ACTIVE     a variable set is in use by the pixel path
 PIX_RESET  the clk_pix domain is in reset
-BUSY       a commit handshake is in progress
+BUSY       a commit handshake is in progress: its request is high, or the
+           acknowledge that answered it has not yet fallen
 ========== ==================================================================
 
-LATE, ACTIVE and PIX_RESET pass through synchronizers, so they follow the
-clk_pix domain by a few hclk cycles.
+LATE, ACTIVE and PIX_RESET pass through synchronizers. LATE and ACTIVE show
+a change from the second or third rising edge of hclk after it. PIX_RESET
+sets from the second or third edge after rst_pix_n falls and clears from the
+fourth or fifth after it rises, and COMMIT gets ERROR while it is set.
 
 SLIP_STATUS (release 1.3) holds one sticky bit:
 
@@ -119,7 +123,8 @@ SLIP       the elastic buffer's read side went back to its fill while video
            blank words until the next VSYNC after the refill. Set within
            10.1 ns (about four hclk cycles) of the event, cleared by hresetn and by a word
            write of 1 to bit 0. The fill after a reset of either video domain
-           does not set it.
+           does not set it. hclk must run at 400 MHz for SLIP to see every
+           slip.
 ========== ==================================================================
 
 Reads and writes of SLIP_STATUS have no wait states and never wait for a
@@ -182,9 +187,15 @@ case                                             outcome
 variable write or COMMIT while BUSY              waits, then completes; a waiting COMMIT starts
                                                  a new handshake with the shadow set as it then is
 COMMIT while clk_pix is in reset                 ERROR; no handshake
+COMMIT waiting when PIX_RESET sets               ERROR; no handshake
 clk_pix reset asserted during a handshake        the request is withdrawn, BUSY clears, no accept
 hresetn during a handshake                       shadow set to defaults, the capture is dropped
-                                                 unless already accepted
+                                                 unless already accepted; BUSY reads 0 and no
+                                                 transfer waits, even while clk_pix still holds
+                                                 the old acknowledge or is stopped
+COMMIT after hresetn while clk_pix holds the     OKAY with no wait (ERROR while PIX_RESET is
+old acknowledge, or before clk_pix has run       set); the set is accepted once the clk_pix side
+                                                 has left its hresetn copy, exactly once
 COMMIT accepted while a regeneration runs        the engine restarts with the new set; the older
                                                  set's tables are never swapped in
 accept in the same cycle as a frame's first      the accept wins: no swap, LATE cleared, the
@@ -201,7 +212,7 @@ slip while clk_pix or clk_rx is reset, or        not taken; a slip taken before 
 during the refill after it                       still sets SLIP
 slip before the last three hclk cycles of        cleared with SLIP
 hresetn
-slip in the last three hclk cycles of hresetn    cleared, or sets SLIP from the second cycle
+slip in the last three hclk cycles of hresetn    cleared, or sets SLIP from the third cycle
                                                  after hresetn; the first transfer reads 0
 table access                                     the engine uses only the idle banks and the
                                                  pixel path only the active ones; roles change

@@ -210,9 +210,12 @@ synchronizer's phase uncertainty, which is well inside 8 entries.
 
 The level is the synchronized write pointer minus the read pointer. Reading
 starts in the cycle after the level reaches 8, and from then on the level is
-9 in every cycle, give or take one entry of phase uncertainty. A word is in
-the buffer's output register 11 to 12 clk_pix periods after the clk_rx edge
-that writes it, depending on the phase between the two clocks.
+9 in every cycle, give or take one entry of phase uncertainty. Either video
+clock may stop for any time. A stop that ends before the read side runs dry
+or sees a level of 16 moves the level, and with it the latency from the input
+pins, by the missed edges, until the next slip or reset. Without a stop, a
+word is in the buffer's output register 11 to 12 clk_pix periods after the
+clk_rx edge that writes it, depending on the phase between the two clocks.
 
 The read side delivers blank words (all 33 bits 0) until the first word with
 VSYNC set has been read after the fill, so video always resumes at a frame
@@ -226,8 +229,37 @@ The write side uses the synchronized read pointer only to stop writing while
 the buffer holds 32 entries, so an entry is never overwritten before it is
 read, and words that arrive then are dropped. A level of 16 or more never
 occurs while both clocks run. The read side takes it as a sign that clk_pix
-has stopped while the buffer filled, moves its pointer to the synchronized
-write pointer and fills again from there.
+has stopped while the buffer filled (an overrun). It moves its pointer to the
+synchronized write pointer and then follows the write side for seven more
+entries without reading: in each cycle in which the synchronized write
+pointer differs from its own, it steps its pointer by one entry. It then
+fills again from there, so the video that resumes is an unbroken copy of the
+input from its first VSYNC word.
+
+The follow is needed because the write side can still drop words after the
+move. Its synchronized read pointer lags, and after a restart of clk_pix the
+read side may first read two entries on its own stale copy of the write
+pointer, which lets the write side write two more words and then find the
+buffer full again. The move is also the one change of the read pointer by
+more than one step while both sides run, so several bits of its Gray code
+change at once, and the clk_rx edge that first samples them can take a mix of
+old and new bits that reads as a full buffer. Either way the write side
+drops words for at most three clk_rx edges after the move, and at most three
+more entries written before the move are still on their way through the
+read side's synchronizer. So at most six entries ahead of the move's target
+were written before the last drop, and seven steps put the fill behind all
+of them, whatever the synchronizers resolve to. The steps are counted in
+writes seen, not in cycles, so a stop of clk_rx during the follow only delays
+it, and after a stop of clk_pix the read side catches up one entry a cycle
+and fills again at the level it then sees, so the latency moves as for any
+short stop.
+Each step changes one bit of the Gray code, and every other change of either
+pointer while both sides run is one Gray step or, when the synchronized
+write pointer moves by two, two, which the other side sees as a pointer
+within the old and the new one and never as a full buffer. Video resumes at
+the first VSYNC word read after the fill. When the last VSYNC words of a
+frame are among the entries that the follow passes, video resumes with the
+next frame.
 
 Both pointers restart from 0 only if the two sides are in reset together.
 The copy of a reset that reaches the other side lags by up to four cycles, so
@@ -251,13 +283,17 @@ it.
 The read side takes a slip in the cycle in which it decides to stop reading
 or to skip::
 
-    slip_event = (underflow | overrun) & armed & ~read_reset & ~rx_reset_async
+    slip_event = (underflow | overrun) & ~following & armed & ~read_reset & ~rx_reset_async
     underflow  = reading & ~overrun & (level < 2)
     overrun    = level >= 16
 
 ``armed`` is cleared by the read side's reset and set in the cycle after the
 first cycle with ``reading`` high, so the start-up fill after a reset never
-counts. ``read_reset`` is the read side's reset, rst_pix or the clk_pix copy
+counts. ``following`` is high from the cycle after an overrun until the
+follow's seventh step, and those cycles take no event; an overrun during
+them moves the read pointer again and restarts the follow. A slip's cycle is the one in which the read
+address of the run's last word is presented, 30 clk_pix cycles before that
+word leaves. ``read_reset`` is the read side's reset, rst_pix or the clk_pix copy
 of rst_rx_n.
 
 On a reset of clk_rx alone the write pointer is cleared at a clk_rx edge, and
@@ -278,25 +314,34 @@ of a real slip the slip is taken or not, and either is correct.
 
 The event is registered (``slip``) because it comes at the end of the level
 compare, and each registered slip flips ``slip_toggle``, a clk_pix register
-without a reset. Only
-its changes carry information, so no reset ever changes it: a video reset
-cannot make a change that hclk could take for a slip, and a change made
-before any reset still reaches hclk. In hclk the toggle passes a
+without a reset. Only its changes carry information, so no reset ever
+changes it: a video reset cannot make a change that hclk could take for a
+slip, and a change made before any reset still reaches hclk. The event
+register has no reset either and powers up at any value, so the toggle takes
+it only while rst_pix is low::
+
+    slip_toggle <= slip_toggle ^ (slip & ~rst_pix)
+
+rst_pix asserts asynchronously with rst_pix_n, which is low at power-up, so
+the event register has been loaded with 0 before the toggle can take it,
+even where clk_pix starts long after hresetn. When rst_pix_n falls in the
+cycle after a real slip, that slip is taken or not, and either is correct. In hclk the toggle passes a
 ``sync_2ff`` (``u_slip_sync``), and ``slip_seen`` holds the synchronized
 value of the cycle before. A change between the two sets SLIP::
 
     slip_set   = slip_sync ^ slip_seen
-    SLIP       <= hresetn & hresetn_q ? (slip_set | (SLIP & ~slip_clear)) : 0
+    SLIP       <= hresetn & hresetn_q & hresetn_q2 ? (slip_set | (SLIP & ~slip_clear)) : 0
 
 ``slip_clear`` is a word write to SLIP_STATUS with HWDATA[0] = 1, in its
-data phase, and ``hresetn_q`` is hresetn registered in hclk. A set and a
-clear in the same hclk cycle leave SLIP set. While hresetn is low, and in
-the first cycle after it, ``slip_seen`` keeps following the synchronizer and
-SLIP is held at 0. hresetn therefore clears SLIP together with every slip
-whose change has reached ``slip_seen`` by then, and the first transfer after
-hresetn reads SLIP at 0. A slip taken in the last three hclk cycles of
-hresetn can still be in the synchronizer, and it then sets SLIP from the
-second cycle after hresetn ends. After power-up the three registers hold
+data phase, and ``hresetn_q`` and ``hresetn_q2`` are hresetn registered once
+and twice in hclk. A set and a clear in the same hclk cycle leave SLIP set.
+While hresetn is low, and in the first two cycles after it, ``slip_seen``
+keeps following the synchronizer and SLIP is held at 0. hresetn therefore
+clears SLIP together with every slip whose change has reached ``slip_seen``
+by then, and the first transfer after hresetn, whose address phase can be in
+the first cycle after it, reads SLIP at 0 in its data phase. A slip taken in
+the last three hclk cycles of hresetn can still be in the synchronizer, and
+it then sets SLIP from the third cycle after hresetn ends. After power-up the three registers hold
 random values, so hresetn must be low for at least three hclk cycles before
 SLIP is used, which fills the synchronizer with the toggle's value. In a
 four-state simulation the toggle and SLIP stay unknown, because nothing
@@ -309,7 +354,8 @@ clk_pix period, and three hclk edges for the synchronizer and SLIP. That is
 about four hclk cycles. The testbench checks 10.0 ns, because the crossing's
 real delay is far below its bound. Two slips are at least 10 ns apart, since a
 refill takes eight clk_rx cycles and a restart of clk_pix after an overrun
-needs 16 writes. That is four hclk periods, so hclk sees each change.
+needs 16 writes. That is four hclk periods, so hclk sees each change, and
+hclk must run at 400 MHz for SLIP to see every slip.
 
 ============================ ==================================================
 case                         outcome
@@ -320,7 +366,7 @@ clk_pix reset alone          SLIP unchanged; a slip already taken still sets
 clk_rx reset alone           as for a clk_pix reset alone
 hresetn alone                SLIP cleared, with every slip taken before the
                              last three hclk cycles of hresetn; a later slip
-                             sets SLIP from the second cycle after it
+                             sets SLIP from the third cycle after it
 set and clear in one cycle   SLIP stays set
 ============================ ==================================================
 
@@ -340,10 +386,31 @@ the shadow set into clk_pix through a four-phase handshake:
    has stayed high all that time, the commit is accepted: the holding set
    moves to the committed set, the table synthesis engine (re)starts, and
    ``commit_ack`` rises. If it has fallen, the capture is dropped and no
-   acknowledge is given.
+   acknowledge is given. The accept is in the clk_pix cycle that begins at
+   the tenth rising edge of clk_pix after the hclk edge that ends the COMMIT
+   write, or the eleventh when the synchronizer takes the request one edge
+   late (the twelfth only where the crossing's delay nears its bound of one
+   clk_pix period).
 4. hclk sees the acknowledge and lowers the request; clk_pix sees the request
    low and lowers the acknowledge; the handshake ends in hclk when the
    synchronized acknowledge is low again.
+
+hclk counts the synchronized acknowledge only once it has seen it low while
+the request is high. This state (``ack_armed``) is cleared by hresetn and
+by the copy of the clk_pix reset, and held while the acknowledge is high::
+
+    ack_armed <= hresetn & ~pix_in_reset ? (ack_sync ? ack_armed : commit_req) : 0
+    ack        = ack_sync & ack_armed
+    BUSY       = commit_req | ack
+
+After hresetn the clk_pix side holds the acknowledge of the dropped
+handshake until its hresetn copy has run, and at power-up the acknowledge
+has any value until clk_pix runs. Neither belongs to a request of hclk, so
+neither makes a transfer wait, sets BUSY or ends a new request. A COMMIT
+after hresetn gets OKAY at once (ERROR while the clk_pix domain is in reset),
+and its request stays high until the hresetn copy has cleared the old
+acknowledge and the clk_pix side has accepted the new set, which is
+therefore committed exactly once.
 
 Eight cycles are 6.7 ns, more than one hclk period (2.5 ns) plus the
 synchronizer and the crossing bound. An hresetn that clears some shadow bits
@@ -393,8 +460,9 @@ in the elastic buffer's output register (cycle 2):
 * if a regeneration is still running, the sticky LATE flag is set and the old
   set stays in use for the frame.
 
-Active video never mixes two sets, because no active word is in the pipeline
-during vertical blanking. A commit accepted while a regeneration runs
+Vertical blanking lasts at least 30 words, from a frame's last active word
+to the next frame's first. Active video therefore never mixes two sets,
+because no active word is in the pipeline during vertical blanking. A commit accepted while a regeneration runs
 restarts the engine with the new set, and clears the completed-but-unswapped
 state. A completion in the cycle of the start pulse belongs to the older set
 and is not swapped in either. LATE is cleared when a commit is accepted.
@@ -586,12 +654,15 @@ rst_rx_n  The buffer's write side stops. The read side is reset through a
           not set (section Slip status).
 rst_pix_n Pipeline, active set, engine and the clk_pix side of the handshake
           reset, and the buffer's write side is held through a synchronized
-          copy. COMMIT gets ERROR and a raised request is withdrawn. After
-          release the lanes carry timing with RGB 0 until a committed set has
-          been swapped in. SLIP and ``slip_toggle`` keep their values.
+          copy. COMMIT gets ERROR and a raised request is withdrawn. The
+          lanes are blank from the first clk_pix edge after rst_pix_n falls.
+          After release they carry timing with RGB 0 until a committed set
+          has been swapped in. LATE is cleared. SLIP and ``slip_toggle`` keep
+          their values.
 hresetn   Shadow registers return to their defaults and a handshake in
           progress is dropped. The committed set, the active set and the
-          tables are kept. SLIP reads 0 from the first transfer after it.
+          tables are kept. SLIP reads 0 in the first transfer after it, and
+          no transfer waits on a handshake dropped by it.
 ========= ====================================================================
 
 The slip guard is the one exception to the rule above: it takes the clk_pix
@@ -742,6 +813,8 @@ state (sequence numbers 4 x 2)
 synchronizers and reset copies     55         they sample the other domain on every edge, and
                                               the reset synchronizers have asynchronous set
                                               and clear
+follow count of release 1.3        3          the ECO adds no cell to the clock tree, and the
+                                              count changes only in a follow after an overrun
 =================================  =========  ==================================================
 
 The register file is not gated on either side. Every word, blank ones
@@ -999,7 +1072,9 @@ crossing row stands for two commands with the same -from and -to,
      - 6 Gray registers ``u_eb.g_read_gray_sync[*].u_sync.d_reg``
        (clk_pix) to their first stages in clk_rx
      - func
-     - As for the write pointer.
+     - As for the write pointer. The move after an overrun changes several
+       bits at once, and the read side's follow covers a mixed capture
+       (section Receive and elastic buffer).
      - As for the write pointer.
    * - crossing: commit request
      - ``commit_req_reg`` (hclk) to ``u_vars.u_req_sync.meta_reg``

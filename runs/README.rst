@@ -44,6 +44,8 @@ cause and fix for each.
 31  router on 1.2's final.odb        route     --        --         --      --       418   --        release-1.3.rst
 32  router on 1.2's 5_route.odb      route     --        --         --      --       418   --        release-1.3.rst
 33  ECO --release at 6f3fcc5         final     +8.1      0          +3.5    0        0     8,523     release-1.3.rst
+34  ECO of the mends, count far      grt       -60.4     --         +16.9   --       --    --        release-1.3-mends.rst
+35  ECO of the mends                 route     +55.5     --         +16.5   --       --    --        release-1.3-mends.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -140,3 +142,10 @@ Row 33 is ``signoff run signoff/hdrr_eco.toml --release`` on run 30's build
 folder at 6f3fcc5. It passed the release bars (30 checks, the lock and the
 record against runs/signoff.csv among them), but run 30 was not one
 uninterrupted run, so release 1.3 is not yet released (release-1.3.rst).
+
+Rows 34 and 35 lay out the five mends of release 1.3 as the ECO on a
+release 1.2 database rebuilt from empty in the same build folder
+(release-1.3-mends.rst). Row 34's WNS and hold are those of the ECO's new
+paths at global route, SS and FF, and it was stopped in the detailed route.
+Row 35's WNS and hold are the new paths' at global route; its detailed
+route had not ended when this was written.

@@ -24,33 +24,32 @@ routing layers M2 to M7 of the same database.
 Release 1.3 adds SLIP_STATUS at 0x014, a sticky, write-one-to-clear bit
 that shows that the elastic buffer's read side went back to its fill while
 video ran (doc/interface.rst, Registers; the specification, Slip status).
+After an overrun the read side follows the write side for seven entries
+before it fills again, so the video that resumes has no gap; hclk counts a
+commit acknowledge only once it has seen it low during its own request; and
+SLIP reads 0 in the first transfer after hresetn and after power-up
+(the specification, Receive and elastic buffer and Variables and commit).
+
 It is a functional ECO on release 1.2's routed database: rtl/ and tb/ stay
 release 1.2's, and eco/rtl.patch and eco/tb.patch are applied by make to a
-copy in build/hdrr_eco/src. The ECO's stages (flow/eco.mk) add 9 registers,
-38 logic cells and 3 hold buffers to a copy of release 1.2's final
-database, hang each register on an existing clock leaf, splice it into a
-scan chain, route and sign it off with signoff/hdrr_eco.toml (hdrr-eco).
-No start cell moves, and the outline, pins and pin order stay release
-1.2's, so a parent keeps release 1.2's LEF and pin order.
+copy in build/hdrr_eco/src. The ECO's stages (flow/eco.mk) add
+17 registers, 72 logic cells and 5 hold buffers to a copy of release 1.2's final database, hang each register
+on an existing clock leaf, splice it into a scan chain, route every net
+again along the kept global routes and sign off with signoff/hdrr_eco.toml
+(hdrr-eco). No start cell moves, and the outline, pins and pin order stay
+release 1.2's, so a parent keeps release 1.2's LEF and pin order.
 
-Run 30 (runs/release-1.3.rst) rebuilt release 1.2 from empty, signed it off
-again, and signed off the ECO: SIGNOFF PASS hdrr-eco, 29 checks, with every
-goal (cell area 8,523.0 of 8,600 um2, power 48.5 of 52.0 mW, cells_added 50
-of 100, cells_moved 0), func setup +8.1 ps at SS and hold +3.5 ps at FF.
-It was not one uninterrupted run: a hand-off sub-make rebuilt flow stages in
-the ECO folder and overwrote the ECO's chain list, which was fixed at
-b81bac6, and the ECO's own checks ran after that. Run 33, `signoff run
-signoff/hdrr_eco.toml --release` on run 30's build at 6f3fcc5, passed the
-release bars (30 checks, lock and record among them). The release run, one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout and an empty
-folder and `signoff run signoff/hdrr_eco.toml --release`, is still to be
-made, so release 1.2 is the signed-off release.
+Run 35 (runs/release-1.3-mends.rst) lays out the mends on release 1.2's
+database, rebuilt from empty. Its edit and hold steps read the new paths at
++55.5 ps of setup and +16.5 ps of hold on global-route parasitics; its
+detailed route, the later stages and the ECO's sign-off had not ended when
+this was written, so the mends are not signed off (signoff/pending). Run 34
+was stopped at global route, with the count's D pins 60.4 ps short.
 
-The ECO's detailed route removes every wire and routes every net again
-along the kept global routes, as release 1.2's route stage did, because the
-router stopped each incremental route with DRT-1231 on untouched pins; run
-on release 1.2's own routed database with nothing changed, it stops the
-same way (runs/release-1.3.rst, rows 31 and 32).
+The release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout and an empty folder and `signoff run signoff/hdrr_eco.toml
+--release`, is still to be made, so release 1.2 is the signed-off release.
+Runs 30 to 33 (runs/release-1.3.rst) signed off the ECO before the mends.
 
 ## Release 1.2
 
@@ -251,7 +250,7 @@ file read at FF and a deleted false path, runs/handoff.rst).
 Open:
 
 * Release 1.3's release run is still to be made (Release 1.3 above and
-  runs/release-1.3.rst); its ECO signed off in run 30, in steps.
+  runs/release-1.3-mends.rst).
 * 1,172 hold buffers serve scan inputs (893 in 1.1), where a chain passes
   from one clock leaf to the next; 204 SI pins would fail hold at FF
   without them. The leaves' order within a chain is nearest first, not by
@@ -311,9 +310,11 @@ object that matches nothing, an illegal macro, an unconnected supply or a
 cell without a load), the load check's self-test, the floorplan and scan
 checks, and `signoff run --early` on the placed database. It also runs
 hdrr-eco's lock, design, bench, coverage and mutant checks on the patched
-copy of the RTL and testbench, and the latency check on the patched RTL;
-with both mutant runs a dry run of CI took 10 minutes 28 seconds at 80cb359
-and passed again at 6f3fcc5.
+copy of the RTL and testbench, the latency check on the patched RTL, and
+`make eco-gray-mix`, the bench's gray_mix test in Verilator with mixed Gray
+captures forced at each overrun's move (tests/eco_gray_mix). A dry run of
+CI (clean clone, CI=true, empty HOME) passed at fa145f5 in 36 minutes with
+a place-and-route run beside it, and at d59a4a5.
 
 `make place` builds up to placement, `make gds` to the GDS and `make
 handoff` the hand-off for chip integration in build/hdrr/handoff/ (GDS, LEF
@@ -336,8 +337,9 @@ GDS, views and reports), `make eco-handoff` (the hand-off from the ECO's
 database in build/hdrr_eco/handoff), `make eco-own-checks` (xcheck on the
 final netlist, latency, scan shift, check-chains, timing report, hold
 buffers, clock gating and the LEF and pin-order compare with release 1.2's
-hand-off) and `make eco-picture`. They take the ECO folder's files as they
-are and rebuild no flow stage. In run 30 the ECO's stages took 64 minutes,
+hand-off, and `make eco-gray-mix`) and `make eco-picture`. They take the
+ECO folder's files as they are and rebuild no flow stage. In run 30 the
+ECO's stages took 64 minutes,
 54 of them in the detailed route.
 
 In run 11, on 15 cores to itself, the detailed route took 50
