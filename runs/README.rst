@@ -147,5 +147,6 @@ Rows 34 and 35 lay out the five mends of release 1.3 as the ECO on a
 release 1.2 database rebuilt from empty in the same build folder
 (release-1.3-mends.rst). Row 34's WNS and hold are those of the ECO's new
 paths at global route, SS and FF, and it was stopped in the detailed route.
-Row 35's WNS and hold are the new paths' at global route; its detailed
-route had not ended when this was written.
+Row 35's WNS and hold are the new paths' at global route. Its detailed
+route was stopped at 2 markers in its seventh pass, at the end of the
+session, so it reached no extraction or sign-off.

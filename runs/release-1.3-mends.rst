@@ -119,7 +119,11 @@ to 164.4 um, as SDFHx4; chains 0 to 2 grow to 1,322 and 3 to 5 to 1,321.
 The hclk chain takes its eight flops as before. Cells added: 17 registers,
 72 logic cells and 5 hold buffers, 94 of the 100 allowed.
 
-The detailed route (16,672 markers after the first pass, 2,140 after the
-second, 1,532 after the third) had not ended when this record was written,
-so extraction, sign-off and the own checks on the ECO's database were not
-run. The mends are not signed off.
+The detailed route read 16,672 markers after its first pass, then 2,140,
+1,532, 54, 6 and 6, and 2 at 80% of the next pass; each late pass walked
+the whole block for about 13 minutes. It was stopped there, 2 hours 31
+minutes in, so that no run was left in flight at the end of the session.
+Extraction, sign-off and the own checks on the ECO's database were not run,
+and the mends are not signed off. Run 30's route, on 8 threads without
+other work beside it, took 54 minutes; this one shared the machine with the
+ECO's trials, the testbench work and three CI dry runs.

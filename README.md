@@ -42,9 +42,10 @@ release 1.2's, so a parent keeps release 1.2's LEF and pin order.
 Run 35 (runs/release-1.3-mends.rst) lays out the mends on release 1.2's
 database, rebuilt from empty. Its edit and hold steps read the new paths at
 +55.5 ps of setup and +16.5 ps of hold on global-route parasitics; its
-detailed route, the later stages and the ECO's sign-off had not ended when
-this was written, so the mends are not signed off (signoff/pending). Run 34
-was stopped at global route, with the count's D pins 60.4 ps short.
+detailed route was stopped at 2 markers in its seventh pass, at the end of
+the session, so the later stages and the ECO's sign-off were not run and
+the mends are not signed off (signoff/pending). Run 34 was stopped at
+global route, with the count's D pins 60.4 ps short.
 
 The release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout and an empty folder and `signoff run signoff/hdrr_eco.toml
