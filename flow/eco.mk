@@ -91,13 +91,16 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/eco_3_hold.odb $(ECO_BUILD)/route.hash
 # extraction in a session that writes no database, the threshold swaps of
 # the timing ECO, the final database and netlist, the GDS and the views.
 $(ECO_BUILD)/tail.hash: FORCE
-	$(call input_hash,$(ECO_SCRIPTS) $(FINAL_SCRIPTS) $(VIEW_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/stream.py $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_DIR),$(OPENROAD) -version; $(KLAYOUT) -v)
+	$(call input_hash,$(ECO_SCRIPTS) flow/scripts/eco_setup.tcl $(FINAL_SCRIPTS) $(VIEW_SCRIPTS) $(REPORT_SCRIPTS) flow/scripts/stream.py $(SDC_FILES),LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) THREADS=$(BACKEND_THREADS) SDC=$(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_DIR),$(OPENROAD) -version; $(KLAYOUT) -v)
 
 $(ECO_BUILD)/5_route.spef: $(ECO_BUILD)/5_route.odb $(ECO_BUILD)/tail.hash
 	$(call eco_stage,eco_extract,$(ECO_ENV) STEP=extract $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco.tcl)
 
+# The func step's hold swaps, then setup swaps on the same parasitics
+# (flow/scripts/eco_setup.tcl says why), both writing 5_2_eco.odb.
 $(ECO_BUILD)/5_2_eco.odb: $(ECO_BUILD)/5_route.spef
 	$(call eco_stage,eco_func,$(ECO_ENV) STEP=func $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco.tcl)
+	$(call eco_stage,eco_setup,$(ECO_ENV) $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco_setup.tcl)
 
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_2_eco.odb
 	$(call eco_stage,eco_shift_SS,$(ECO_ENV) STEP=shift_SS $(OPENROAD) -threads $(BACKEND_THREADS) -no_init -exit flow/scripts/eco.tcl)
