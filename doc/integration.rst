@@ -402,14 +402,16 @@ For integration:
 * The slip toggle crosses from clk_pix to hclk through a two-stage
   synchronizer and is bounded at 841.75 ps like the other crossings, so the
   block SDC holds 1,138 bounded crossing paths against 1,137. Its slack in
-  run 30 was +567.9 ps at SS and +713.3 ps at FF.
+  run 37, with the mends, is +659.6 ps at SS and +746.9 ps at FF.
 * LEF and pin order are release 1.2's; ``make eco-handoff-compare`` holds
   the ECO's hand-off to release 1.2's by cmp.
 * The scan chains grow by the seventeen new flops: chains 0 to 2 have 1,322
   stages and chains 3 to 5 1,321 on clk_pix, chain 6 59 on clk_rx and
   chain 7 1,146 on hclk, 9,134 scan flops in all. The ECO's chain list is
   build/hdrr_eco/scan_chains_cts.txt.
-* The ECO of the mends (run 35) has not been signed off, so no 1.3
-  figures are given here; run 30's, before the mends, are in
-  runs/release-1.3.rst.
+* Run 37, the ECO with the mends, is signed off (hdrr-eco, SIGNOFF PASS
+  at 8f22f61; runs/release-1.3-mends.rst): func setup at SS +11.4 ps to
+  registers and +7.7 ps at the lane outputs, hold +3.2 ps at FF, clk_pix
+  skew 64.9 ps and insertion 338.1 ps at SS, cell area 8,530.7 um2 and
+  48.53 mW on the workload.
 * Until the release run is made, release 1.2 stays the signed-off hand-off.

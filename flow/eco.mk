@@ -143,7 +143,7 @@ ECO_STAGE_FILES := synth.v 2_floorplan.odb 3_1_place_gp.odb 3_place.odb 4_1_cts.
 	5_2_eco.odb 5_3_eco.odb 5_4_eco.odb final.odb final.v final.def final.gds \
 	views/hdrr_SS.lib views/hdrr_TT.lib views/hdrr_FF.lib
 ECO_KEEP := $(foreach file,$(ECO_STAGE_FILES),-o $(ECO_BUILD)/$(file))
-ECO_MAKE := $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) $(ECO_KEEP)
+ECO_MAKE := $(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) STAGE_KEEP="$(ECO_KEEP)" $(ECO_KEEP)
 
 eco-own-checks: eco-xcheck-final eco-latency eco-scan-shift eco-check-chains eco-timing-report \
 	eco-hold-buffers eco-clock-gating eco-handoff-compare eco-gray-mix

@@ -25,6 +25,10 @@ $(foreach corner,$(CORNERS),$(eval made_by_lane_skew_$(corner).rpt := timing-rep
 
 .PHONY: handoff handoff-sdc-check
 
+# make passes no -o to a sub-make, so a caller that keeps stage files as
+# they are (flow/eco.mk) names them here too, for the timing report's make.
+STAGE_KEEP ?=
+
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 
 # Manifest
@@ -91,7 +95,7 @@ $(BUILD)/timing_report.hash: FORCE
 
 $(foreach corner,$(CORNERS),$(TIMING_REPORT_DIR)/timing_$(corner).rpt) &: \
 		$(BUILD)/final.odb $(BUILD)/views/hdrr_SS.lib $(BUILD)/timing_report.hash
-	$(MAKE) timing-report
+	$(MAKE) $(STAGE_KEEP) timing-report
 
 # Each corner's report is split into the bounded crossings and the lane skew.
 $(HANDOFF_DIR)/crossings_%.rpt: $(TIMING_REPORT_DIR)/timing_%.rpt

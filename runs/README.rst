@@ -46,6 +46,8 @@ cause and fix for each.
 33  ECO --release at 6f3fcc5         final     +8.1      0          +3.5    0        0     8,523     release-1.3.rst
 34  ECO of the mends, count far      grt       -60.4     --         +16.9   --       --    --        release-1.3-mends.rst
 35  ECO of the mends                 route     +55.5     --         +16.5   --       --    --        release-1.3-mends.rst
+36  ECO of the mends, routed        final     -0.1      -0.1       +3.2    0        0     8,531     release-1.3-mends.rst
+37  run 36, setup swaps             final     +11.4     0          +3.2    0        0     8,531     release-1.3-mends.rst
 === ================================ ========= ========= ========== ======= ======== ===== ========= =========================
 
 In rows 3 to 5 every negative slack is on the transmit-lane outputs, timed
@@ -150,3 +152,9 @@ paths at global route, SS and FF, and it was stopped in the detailed route.
 Row 35's WNS and hold are the new paths' at global route. Its detailed
 route was stopped at 2 markers in its seventh pass, at the end of the
 session, so it reached no extraction or sign-off.
+
+Row 36 is ``make eco-synth eco`` at 81703c5 on the same release 1.2
+database: its route converged (0 markers) and its sign-off failed only
+func setup at SS. Row 37 is the same database after the setup swaps of
+8f22f61 (``make eco``, which ran the stages from extraction on), signed off
+with ``--record``: SIGNOFF PASS. Both rows give sign-off's figures.

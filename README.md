@@ -39,17 +39,20 @@ again along the kept global routes and sign off with signoff/hdrr_eco.toml
 (hdrr-eco). No start cell moves, and the outline, pins and pin order stay
 release 1.2's, so a parent keeps release 1.2's LEF and pin order.
 
-Run 35 (runs/release-1.3-mends.rst) lays out the mends on release 1.2's
-database, rebuilt from empty. Its edit and hold steps read the new paths at
-+55.5 ps of setup and +16.5 ps of hold on global-route parasitics; its
-detailed route was stopped at 2 markers in its seventh pass, at the end of
-the session, so the later stages and the ECO's sign-off were not run and
-the mends are not signed off (signoff/pending). Run 34 was stopped at
-global route, with the count's D pins 60.4 ps short.
+Run 37 (runs/release-1.3-mends.rst) lays out the mends on release 1.2's
+database and signs them off: `signoff run signoff/hdrr_eco.toml --record`
+gave SIGNOFF PASS hdrr-eco (29 passed) with every goal, at 8f22f61. Func
+setup at SS is +11.4 ps to registers and +7.7 ps at the tx2 outputs, hold
++3.2 ps at FF, cell area 8,530.7 um2, power 48.53 mW, 94 cells added, 2
+resized, none moved, and the new crossing's slack +659.6 ps at SS. The ECO
+routes every net again, which left one untouched u_recon path 0.1 ps short
+in run 36; a stage of threshold swaps after extraction
+(flow/scripts/eco_setup.tcl) swapped two cells to LVT. Every own check
+passed on run 37's database, the hand-off compare among them.
 
 The release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout and an empty folder and `signoff run signoff/hdrr_eco.toml
---release`, is still to be made, so release 1.2 is the signed-off release.
+--release`, is still to be made, so release 1.2 is the released hand-off.
 Runs 30 to 33 (runs/release-1.3.rst) signed off the ECO before the mends.
 
 ## Release 1.2
