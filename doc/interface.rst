@@ -108,7 +108,9 @@ BUSY       a commit handshake is in progress: its request is high, or the
 ========== ==================================================================
 
 LATE, ACTIVE and PIX_RESET pass through synchronizers. LATE and ACTIVE show
-a change from the second or third rising edge of hclk after it. PIX_RESET
+a change from the second or third rising edge of hclk after it. A clk_pix
+reset clears them at the first clk_pix edge after rst_pix_n falls, so after
+power-up they hold any value until clk_pix runs. PIX_RESET
 sets from the second or third edge after rst_pix_n falls and clears from the
 fourth or fifth after it rises, and COMMIT gets ERROR while it is set.
 
